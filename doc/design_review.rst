@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the
+requirements and the plan alone. A second reading of the plan and the requirements found five
+more cases (DR-12 to DR-16). Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Runs named here are listed in the
+verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Footprints over columns 927 to 966 put box columns 9 to 16 in one beat, so bank 0 is
+       written twice in a cycle, and rounding the origin down makes the box 41 wide.
+     - high
+     - The box origin is the footprints' least column of either parity. An odd origin carries
+       one pixel from beat to beat.
+     - bench run ``origins`` (every origin mod 8, 40-wide boxes)
+   * - DR-02
+     - With an x difference of -1.2, re-anchoring on the first lane that missed takes three
+       cycles where the anchor rule takes two.
+     - low
+     - One anchor rule in every cycle, on the last unserved lane when the x direction is
+       negative.
+     - bench run ``negx`` (cycles per group against the model)
+   * - DR-03
+     - Lens shear grows with r^2, so a 10% second-cycle rate measured in the fovea
+       overstates throughput.
+     - medium
+     - The reference lens is fixed, and the model reports the second cycles and the expected
+       figure before the RTL. Lane skew only if that figure is under 0.85.
+     - model estimate, bench ``FIGURE pixels_per_lane_cycle``
+   * - DR-04
+     - An AHB access in the first cycles after release meets a reset synchronizer that still
+       holds the slave in reset.
+     - high
+     - Both resets are released synchronously by the SoC and used directly.
+     - bench run ``first_access``
+   * - DR-05
+     - After a core reset, bursts still in the NoC would hand their beats to the next frame.
+     - high
+     - ``core_rst_n`` is also the NoC port's ARESETn and the stream partner's reset.
+     - bench run ``resets`` (core reset in mid-fetch, then a frame)
+   * - DR-06
+     - An AHB reset during a pending commit resets the shadow while the core may copy it.
+     - high
+     - The configuration and snapshot have no reset. The copy is granted through a four-phase
+       handshake, so a commit takes effect whole or is cancelled.
+     - bench run ``handshake`` (resets in every cycle of the handshake)
+   * - DR-07
+     - Stalling writes until a frame start, or a mesh access during a core reset, holds the
+       bus without bound.
+     - medium
+     - Only a commit during a copy waits, at most 12 cycles. Accesses that need the core get
+       ERROR while it is in reset.
+     - assertion on the longest AHB wait in every run, bench run ``ahb_errors``
+   * - DR-08
+     - FIFO pointers behind a gate that is closed during reset keep random values.
+     - medium
+     - Gates in front of registers with a reset open during reset (see DR-16 for how).
+     - bench run ``resets`` from random start states, four-state Icarus run
+   * - DR-09
+     - A 32-bit write to the 128-bit mesh word without a write mask clears the other 96 bits.
+     - high
+     - A 128-bit staging register, written lowest part first, goes to the RAM with part 3.
+     - bench run ``registers`` (mesh loaded by parts, read back, used by a frame)
+   * - DR-10
+     - With the origin at 2 or 6 mod 8 the first beat of a row writes words left of the box,
+       over the previous row pair's last words.
+     - medium
+     - Only word columns 0 to (bw - 1)/2 are written.
+     - bench run ``origins``
+   * - DR-11
+     - M8 only parallels the rails, so six of eight bank channels had no strap.
+     - medium
+     - M5 and M6 straps over the whole core with an M5 strap in every bank channel.
+     - CI's placement check (supply connectivity), ``grid`` and ``ir`` in the full sign-off run
+   * - DR-12
+     - With the gaze moved two tiles right, fovea boxes need 42 to 60 columns, and box column
+       40 aliases the next row pair.
+     - high
+     - Each tile takes the finest plane from its region's downwards whose whole box fits
+       40 x 24. A box that fits nowhere is cut and flagged.
+     - bench run ``gaze``
+   * - DR-13
+     - After a commit the other shadow bank holds stale or never-written values, so a driver
+       that rewrites only the region tables sends garbage.
+     - high
+     - One working set that keeps its values, and a pending snapshot copied from it whole at
+       each commit.
+     - bench run ``registers`` (second commit after rewriting only the region table)
+   * - DR-14
+     - A replacing commit can change the bank that the core is capturing, since the AHB side
+       learns of the copy only after its synchronizer.
+     - high
+     - The AHB side grants the copy and holds the snapshot until the core releases it. A commit
+       during the grant waits.
+     - bench run ``handshake``
+   * - DR-15
+     - At v = 399.5 the footprint needs row 400, outside the clipped box, and a tile wholly
+       beyond the plane gets an empty box and hangs the frame.
+     - high
+     - Footprints are clamped to the box (edge replication), and a box holds at least one
+       pixel.
+     - bench run ``gaze``
+   * - DR-16
+     - Reset opens every gate in the AHB domain, so unreset storage loads bus data, and the
+       asynchronous reset edge can clip a gated clock.
+     - high
+     - Gates of unreset storage never open for reset. Others open only while both the raw
+       reset and its two-flop copy are asserted.
+     - bench run ``resets``, four-state Icarus run

@@ -1,0 +1,321 @@
+Passionflower-WRP specification
+===============================
+
+The warp resampler reads the ISP's full, half and quarter resolution planes over an AXI4 read
+master and writes warped pixels to the compositor over AXI4-Stream. It works on output tiles of
+32 x 16 pixels. For each tile the scheduler picks a region and a source plane, fetches the source
+bounding box into one half of a double-buffered tile buffer, and four bilinear lanes then filter
+that box while the next box is fetched into the other half. The block is one flat hard macro,
+level ``wrp``, closed at 1.0 GHz in ASAP7. One instance serves both eyes in turn.
+
+This page fixes every format and rule, so that the reference model (``model/``) and the RTL
+agree bit for bit. What is seen at the ports and registers is in the interface specification.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - everything except the AHB slave
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - AHB slave, configuration registers, commit handshake
+
+The two clocks are asynchronous. Each domain has its own active-low reset, ``core_rst_n`` and
+``ahb_hresetn``. Both may be asserted at any time and are released synchronously to their own
+clock, so an access in the first cycle after release is taken. Inside, each reset is used
+directly as a synchronous reset in its own domain (no ASAP7 scan flop has an asynchronous reset).
+A two-flop synchronized copy of each reset goes to the other domain where that domain must know.
+
+Minimum reset lengths are 8 ``core_clk`` cycles for ``core_rst_n`` and 4 ``hclk`` cycles for
+``ahb_hresetn``. Both are long enough for the clock gates to open on reset (see below), and long
+enough for the other domain's two-flop synchronizer to see the reset (8 ns and 10 ns against the
+other clock's 2.5 ns and 1.0 ns).
+
+Datapath registers, the configuration registers and the active configuration are data and have
+no reset. While a domain is in reset its handshake outputs are inactive (``m_axi_arvalid``,
+``m_axi_rready``, ``m_axis_tvalid``, ``sb_region_swap`` and ``sb_frame_done`` low in core
+reset, ``ahb_hreadyout`` high and ``ahb_hresp`` low in AHB reset), so no port accepts a transfer.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ICG cells behind ``wrp_clock_gate``. The test enable is ``scan_en``. A gate in
+front of registers that have a reset opens on reset only while both the raw reset and its
+two-flop copy in the same domain are asserted, so the gate enable both rises and falls
+synchronously. A gate in front of storage without a reset (configuration, pending snapshot,
+active configuration, datapath) never opens for reset, so that storage is never written during a
+reset. ``scan_mode`` high holds the reset opening off and blocks the cross-domain reset flags,
+so that capture in test mode stays inside one domain.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone ends any frame at once. Outstanding AXI read bursts are dropped by both ends,
+since ``core_rst_n`` is also the ARESETn of the NoC port and the reset of the stream partner. The
+active configuration is marked invalid. The AHB side sees the reset through its synchronizer and
+offers the last committed configuration again as pending (if any commit was made since the last
+AHB reset), so the first frame start after the reset runs with the last committed configuration.
+While the AHB side sees the core in reset, accesses that need the core (mesh window, core
+status) get an ERROR response.
+
+An AHB reset alone clears the pending flag, which cancels a commit that the core had not yet been
+granted. The configuration registers and the pending snapshot keep their contents. The core keeps
+its active configuration and finishes the running frame. A copy that the core had been granted
+before the reset completes whole, because the snapshot cannot change during an AHB reset.
+
+Configuration and commit
+------------------------
+
+Software writes the configuration registers (the working set ``W``) at any time. Writing 1 to
+``CTRL.COMMIT`` copies the whole working set into the pending snapshot ``P`` in one ``hclk``
+cycle and sets the pending flag. The working set keeps its values, so a driver may rewrite only
+the registers that change from frame to frame (the region tables). A later commit replaces the
+pending snapshot.
+
+At a frame start the core takes the snapshot through a four-phase handshake:
+
+#. The core raises ``copy_req``.
+#. The AHB side sees it through its synchronizer, raises ``copy_ack``, captures ``grant`` (the
+   pending flag at that edge) and clears the pending flag. ``P`` cannot change while
+   ``copy_ack`` is high, because a commit write then waits.
+#. The core sees ``copy_ack`` through its synchronizer. If ``grant`` is set it copies ``P`` into
+   its active configuration in one cycle and pulses ``sb_region_swap``. It then lowers ``copy_req``
+   and the frame begins.
+#. The AHB side sees ``copy_req`` fall and lowers ``copy_ack``. A waiting commit then completes.
+
+``grant`` has no reset and is written only at the rise of ``copy_ack``, so the core samples a
+stable value even when ``ahb_hresetn`` falls during the handshake. If the core sees the AHB side
+in reset while waiting for ``copy_ack``, it gives up the copy and starts the frame with its
+active configuration. The next copy request waits until ``copy_ack`` has fallen.
+
+A commit write waits at most 12 ``hclk`` cycles, and a mesh access at most 12 ``hclk`` cycles
+(three ``hclk`` synchronizer cycles each way, three ``core_clk`` cycles of synchronizer, at most
+three cycles for the mesh RAM or the copy). No AHB transfer waits longer.
+
+Frame control
+-------------
+
+``sb_frame_start`` is a one-cycle pulse in ``core_clk``, and ``sb_eye`` is sampled with it. A
+frame start is taken when the core is idle. It selects that eye's mesh cells, plane bases and
+region table. If the active configuration is invalid after the copy step (no commit since the
+core reset), the frame start is dropped and ``CORE_STATUS.CONFIG_VALID`` reads 0. A frame start
+while a frame runs is ignored and sets ``CORE_STATUS.OVERRUN``.
+
+The core walks the output tiles in raster order, ``tx`` fastest. ``sb_frame_done`` pulses for
+one cycle when the frame's last stream beat is accepted. The error flags in ``CORE_STATUS``
+(AXI error, overrun, box overflow) are cleared when a frame is taken and are sticky until the
+next one.
+
+An AXI read response other than OKAY still delivers its beat, which is written to the tile
+buffer as received. The frame goes on and ``CORE_STATUS.AXI_ERROR`` is set.
+
+Tiles, regions and planes
+-------------------------
+
+The output frame is ``TILES_X`` x ``TILES_Y`` tiles of 32 x 16 pixels. A tile at ``(tx, ty)``
+is in the fovea (region 0) when ``FOV_X0 <= tx < FOV_X1`` and ``FOV_Y0 <= ty < FOV_Y1``, else in
+the mid ring (region 1) when inside the ``MID`` rectangle, else in the periphery (region 2).
+Region ``r`` prefers plane ``r``: plane 0 is full resolution, plane 1 half, plane 2 quarter. The
+plane's scale ``s`` is the number of right shifts from full-plane coordinates.
+
+The plane of a tile is the finest plane ``s`` from ``r`` down to 2 whose complete box (below)
+is at most 40 x 24 pixels. If even the quarter plane's box is larger, the tile uses plane 2, its
+box is cut to 40 x 24 from its top-left corner, ``CORE_STATUS.BOX_OVERFLOW`` is set, and
+pixels beyond the cut replicate the box edge. The plane choice follows the box, so it stays
+correct wherever the gaze moves the regions.
+
+Mesh
+----
+
+The mesh RAM (``fakeram_256x128``) holds 128 cells of two words. A cell covers 2 x 2 tiles
+(64 x 32 output pixels). Cell ``(cx, cy)`` of eye ``e`` is at cell index
+``MESH_FIRST[e] + cy * MESH_CELLS_X[e] + cx``, with words at RAM addresses ``2 * index`` and
+``2 * index + 1``. All differences are in units of 2^-22 full-plane pixels.
+
+.. list-table:: Word 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 25:0
+     - ``U0``, source column of the cell origin
+     - unsigned 12.14
+   * - 57:32
+     - ``V0``, source row of the cell origin
+     - unsigned 12.14
+   * - 79:64
+     - ``UXX``, second difference of u in x
+     - signed 16
+   * - 95:80
+     - ``VXX``
+     - signed 16
+   * - 111:96
+     - ``UYY``, second difference of u in y
+     - signed 16
+   * - 127:112
+     - ``VYY``
+     - signed 16
+
+Bits 31:26 and 63:58 are ignored.
+
+.. list-table:: Word 1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 24:0
+     - ``UX``, first difference of u in x
+     - signed 25
+   * - 49:25
+     - ``VX``
+     - signed 25
+   * - 74:50
+     - ``UY``, first difference of u in y
+     - signed 25
+   * - 99:75
+     - ``VY``
+     - signed 25
+   * - 113:100
+     - ``UXY``, mixed difference of u
+     - signed 14
+   * - 127:114
+     - ``VXY``
+     - signed 14
+
+The first differences reach 4 pixels a pixel, which covers the reference lens's 2.05 at the
+frame's left edge. The cell index is taken modulo 128.
+
+Coordinates inside the block are signed 35-bit numbers with 22 fraction bits (13.22), and every
+addition wraps modulo 2^35. ``U0`` enters as ``U0 << 8``, and the differences are sign-extended.
+The source column of output pixel ``(i, j)`` of a cell (``i`` in 0..63, ``j`` in 0..31) is
+
+``u(i, j) = U0 + i*UX + j*UY + C(i)*UXX + C(j)*UYY + i*j*UXY``, with ``C(n) = n*(n-1)/2``,
+
+and ``v`` likewise. The polynomial defines the value, so any order of forward differences that
+computes it exactly modulo 2^35 gives the same bits. The scheduler moves from the cell origin
+to the tile origin ``(ox, oy)``, with ``ox`` in {0, 32} and ``oy`` in {0, 16}, by constants:
+
+* ``Ut = U0 + ox*UX + oy*UY + C(ox)*UXX + C(oy)*UYY + ox*oy*UXY`` (``C(32) = 496``, ``C(16) = 120``)
+* ``UXt = UX + ox*UXX + oy*UXY`` and ``UYt = UY + oy*UYY + ox*UXY``
+
+and within the tile pixel ``(a, b)`` (``a`` in 0..31, ``b`` in 0..15) is
+``U = Ut + a*UXt + b*UYt + C(a)*UXX + C(b)*UYY + a*b*UXY``.
+
+The tile's x direction is negative when ``UXt`` is negative. It sets the anchor rule below.
+
+Plane coordinates and the box
+-----------------------------
+
+For plane ``s`` the coordinate is ``P = U >>> s`` (arithmetic shift). If ``P`` is negative the
+pixel's integer column is 0 and its weight is 0. Otherwise the integer column is
+``x = P >> 22`` and the weight ``fx = (P >> 16) & 63`` (the top six fraction bits of the 12.14
+coordinate). Rows ``y`` and ``fy`` come from ``V`` the same way.
+
+Over the 512 pixels of the tile, ``xmin`` and ``xmax`` are the least and greatest full-plane
+integer columns (negative ones counted as 0), and ``ymin``, ``ymax`` the rows. For plane ``s``
+with width ``W`` and height ``H`` (``PLANEs_SIZE``):
+
+* ``bx0 = min(xmin >> s, W - 1)`` and ``bx1 = min((xmax >> s) + 1, W - 1)``
+* ``by0 = min(ymin >> s, H - 1)`` and ``by1 = min((ymax >> s) + 1, H - 1)``
+* the box is ``bw = bx1 - bx0 + 1`` wide and ``bh = by1 - by0 + 1`` tall, never empty
+
+A box that is cut (see the plane choice) has ``bx1 = bx0 + 39`` or ``by1 = by0 + 23``.
+
+Each pixel's footprint is clamped to the box, which replicates the plane edge. With
+``xr = x - bx0``: if ``xr >= bw - 1`` then ``xr = bw - 1`` and ``fx = 0``. Rows likewise with
+``yr`` and ``bh``. Since ``bx1`` lies one column past every unclamped footprint's left column,
+the clamp acts only at the plane edge or at a cut box. A footprint is the box pixels ``xr``,
+``xr + 1`` and rows ``yr``, ``yr + 1``. Where the weight is 0 the second pixel does not matter.
+
+Tile buffer
+-----------
+
+The tile buffer is eight ``fakeregfile_128x64`` banks with one read and one write port, both on
+``core_clk``. Box pixel ``(xr, yr)`` lies in bank ``4*(yr mod 2) + (xr/2 mod 4)``, at word
+address ``64*half + (yr/2)*5 + (xr/2)/4``, in bits 29:0 of the word for even ``xr`` and bits
+59:30 for odd ``xr``. Bits 63:60 are not used. A 40 x 24 box takes 60 of the 64 words of a half.
+
+Fetch
+-----
+
+A box row ``yr`` is plane row ``by0 + yr``. The scheduler reads plane columns ``c0 = bx0 & ~7``
+to ``c1 = bx1 | 7``, at byte address ``BASE[e][s] + (by0 + yr) * STRIDE[s] + 4 * c0``, as one
+INCR burst of 32-byte beats (``m_axi_arlen`` = beats - 1, at most 6 beats), split in two where
+it crosses a 4 KB boundary. Plane bases and strides are multiples of 32 bytes. Source pixels are
+RGB 10:10:10 in 32-bit containers, red in bits 29:20, green in 19:10 and blue in 9:0, and beat
+lane ``k`` (bits ``32k+31:32k``) holds column ``c + k``. Up to 16 bursts are outstanding, and
+data returns in order.
+
+The fill writes only word columns ``0`` to ``(bw - 1)/2`` of a row, so nothing lands left or
+right of the box. When ``bx0`` is even each beat completes four words in four banks. When it is
+odd the fill carries the beat's last pixel into the next beat, each beat still completes four
+words, and a row whose last box column is the carried pixel gets one more write of that word
+alone (its upper half is then unused). The scheduler issues the next box's reads before its
+half is free, and ``m_axi_rready`` stays low for beats whose half is still being read.
+
+Stepper and window
+------------------
+
+The stepper holds the coordinates of a group of four output pixels (``a = 4g + l`` for lane
+``l``), walking each tile row by row and each row in eight groups from left to right. In every
+cycle it computes the next group's coordinates and checks which lanes' footprints fit the
+window.
+
+The window is anchored on the anchor lane, which is the first lane not yet served when the
+tile's x direction is zero or positive and the last lane not yet served when it is negative. The
+window starts at ``wx = xr & ~1`` and ``wy = yr`` of the anchor lane and covers box columns
+``wx`` to ``wx + 7`` in rows ``wy`` and ``wy + 1``, which is one word of each bank. A lane fits
+when ``wx <= xr <= wx + 6`` and ``yr = wy``. Lanes that fit and are not yet served are served
+in this cycle. When all four lanes are served the stepper moves to the next group, and otherwise
+it holds and applies the same rule to the lanes still unserved in the next cycle. The anchor
+lane always fits, so every cycle serves at least one lane.
+
+A group waits while its box is not ready or the output FIFO has no room for what is in flight.
+
+Bilinear filter
+---------------
+
+For each channel (10 bits) with ``p00, p01`` the footprint's upper pixels and ``p10, p11`` the
+lower ones:
+
+* ``h0 = p00*(64 - fx) + p01*fx`` and ``h1 = p10*(64 - fx) + p11*fx`` (16 bits)
+* ``v = h0*(64 - fy) + h1*fy`` (22 bits)
+* the result is ``(v + 2048) >> 12``, ten bits, rounded once with ties up
+
+Stream
+------
+
+A beat is one group of four pixels, pixel ``a = 4g + l`` in bits ``32l+31:32l`` with red in 29:20,
+green in 19:10, blue in 9:0 and bits 31:30 zero. Beats leave tile by tile in the walk order, each
+tile's 128 beats row by row. ``m_axis_tlast`` marks the last beat of each tile.
+``m_axis_tuser[0]`` is set on the first beat of the frame, ``m_axis_tuser[1]`` is the eye, and
+``m_axis_tuser[3:2]`` is the tile's region (0 fovea, 1 mid ring, 2 periphery).
+
+Reference frame
+---------------
+
+The reference frame fixes the throughput figure. It is 512 x 256 output pixels per eye
+(16 x 16 tiles) from an 800 x 400 full plane, with 400 x 200 and 200 x 100 half and quarter
+planes. The lens is radial about the frame centre, ``u = 400 + 1.15 x (1 + k r^2)`` and
+``v = 200 + 1.15 y (1 + k r^2)``, with ``x``, ``y`` and ``r`` in output pixels from the centre
+and ``k = 3.7e-6``. The gaze is at the centre: the fovea is 4 x 8 tiles (``FOV`` 6, 4, 10, 12),
+the mid ring 8 x 12 tiles (``MID`` 4, 2, 12, 14), and the rest is periphery. The memory answers
+each read after 64 cycles and then returns one beat a cycle, and ``m_axis_tready`` stays high.
+The figure is the frame's output pixels over four times the cycles from ``sb_frame_start`` to
+the frame's last stream beat, and the specification's minimum is 0.8.
+
+The model fits each mesh cell to the lens and writes the mesh, the three planes (a fixed
+pseudo-random pattern) and the expected stream. How the fit is made does not matter for bit
+exactness, since the mesh words define the warp.

@@ -1,0 +1,262 @@
+Passionflower-WRP verification
+==============================
+
+The top-level testbench checks ``wrp`` at its ports against the specification and the
+interface specification. It was written from those two documents and the port list, without the
+RTL, by someone other than the RTL's authors. The expected pixels come from the reference model,
+which writes each test case into ``tests/cases``. The bench is ``tb/wrp_tb.sv`` (top module
+``wrp_tb``), and Verilator builds it with ``--binary --timing`` together with the RTL and the macro
+models in ``tb/models``. Every run below is one entry of plusargs in ``design.json``, and the
+sign-off command appends ``+period_ns`` to each.
+
+Bench
+-----
+
+The bench places ``wrp`` once, as ``dut``, and plays the SoC around it. Every partner on the
+``core_clk`` side resets with ``core_rst_n``, as the integration of the block requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Behaviour
+   * - Clocks
+     - ``core_clk`` at ``+period_ns`` (1.0 ns by default). ``hclk`` at 2.5 ns with its first
+       rising edge at 0.731 ns, so that no edge of one clock meets an edge of the other.
+   * - Resets
+     - Asserted at any time and released 0.1 ns after an edge of their own clock. The short
+       resets use the specification's minimum, 8 ``core_clk`` and 4 ``hclk`` cycles.
+   * - AHB-Lite master
+     - Single transfers. While the bus is idle, ``hsel``, ``haddr``, ``hwrite`` and ``hsize``
+       carry random values and ``htrans`` is IDLE. ``hready`` is the slave's own ``hreadyout``.
+   * - AXI4 read memory
+     - Answers each burst 64 cycles after its address and then gives one beat a cycle, in order,
+       with any number of bursts open. The data is the address hash of the test case format.
+       Optional random ``arready`` (high 70% of cycles), ``rvalid`` gaps (30%) and up to 47
+       cycles of extra latency. Optional SLVERR and DECERR on chosen bursts of a frame.
+   * - Stream sink
+     - Compares every accepted beat with the expected stream. ``tready`` stays high, or is
+       random (high 65% of cycles) with stalls of 20 to 179 cycles about every 400 cycles.
+   * - Sideband
+     - ``sb_frame_start`` is one cycle long. ``sb_eye`` carries the eye with it and a random
+       value at all other times.
+   * - Scan
+     - ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0.
+
+All stimulus that the test sequences drive changes 0.1 ns after a clock edge. We do this because
+Verilator lets a nonblocking assignment made by a task that resumes at an edge reach the always
+blocks of that same edge, which would move every input one cycle early.
+
+``+case=NAME`` selects ``tests/cases/NAME``. The bench replays ``ahb.hex`` through the AHB master,
+takes the eye and the counts from ``frame.hex``, compares the stream with ``expect.hex`` and the
+beat spacing with ``groups.hex``. A missing file, a short or overlong one, or counts that do not
+agree with the ``FRAME`` register fail the run. Randomness comes from the bench's own generator,
+seeded by ``+seed`` (default 1).
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+   * - Stream
+     - Every beat equals the expected one in ``tdata``, ``tlast`` and ``tuser``. No beat comes
+       outside an expected frame or after its last beat. ``tvalid`` and the payload hold until
+       ``tready``.
+   * - AXI read
+     - ``araddr`` is 32-byte aligned, a burst has at most 6 beats and does not cross 4 KB, and it
+       lies within one row of one plane of the frame's eye (base, stride, height, and columns up
+       to the plane width rounded up to 8). ``arcache`` and ``arprot`` match the configuration
+       that the frame runs with. At most 16 bursts are open. A request holds until ``arready``.
+       No read is issued outside a frame.
+   * - Sideband
+     - ``sb_region_swap`` pulses once between a frame start and the frame's first beat when a
+       commit is pending, and never otherwise. ``sb_frame_done`` pulses once, within 4 cycles of
+       the last beat, and never otherwise.
+   * - AHB
+     - No transfer waits more than 12 ``hclk`` cycles (DR-07), and the run prints the longest
+       wait. ERROR takes its two cycles. An idle bus sees ``hreadyout`` high and OKAY. Every
+       response is the one the test expects.
+   * - Reset
+     - From the fourth edge of a reset on, the handshake outputs of that domain are inactive
+       (``m_axi_arvalid``, ``m_axi_rready``, ``m_axis_tvalid``, ``sb_region_swap`` and
+       ``sb_frame_done`` low, or ``ahb_hreadyout`` high and ``ahb_hresp`` low). We allow three
+       edges, because the specification opens a clock gate for reset only once the reset's
+       two-flop copy is asserted.
+   * - Group timing
+     - In every frame with ``tready`` held high, the spacing of beats within a tile is compared
+       with ``groups.hex`` (see below).
+   * - Watchdog
+     - Each frame must end within 40 cycles a beat plus 20,000 cycles, and each run within a
+       fixed number of cycles.
+
+The first failure prints ``BENCH FAIL`` with the run, the reason and, for a stream mismatch, the
+beat, its tile, row and group, and the expected and seen fields, and then ends the run. The last
+line is ``BENCH PASS`` only when nothing failed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What it checks
+     - Findings
+   * - ``+test=workload +case=ref``
+     - The reference frame at full memory rate, bit-exact. Prints ``FIGURE pixels_per_lane_cycle``,
+       the beats over the cycles from ``sb_frame_start`` to the last beat, and fails below 0.8.
+       Prints the model's estimate beside it.
+     - DR-03
+   * - ``+test=backpressure +case=ref +seed=11``
+     - Two frames with random ``tready`` and stalls, random ``arready``, ``rvalid`` gaps and extra
+       latency, bit-exact, the second without a commit and without a region swap.
+     - DR-01, DR-10
+   * - ``+test=registers +case=small +seed=3``
+     - Read-back of every configuration register after the script, and of every mesh part
+       written by 32-bit parts. Random, all-ones and all-zero patterns, and the unlisted bits read
+       0. Unlisted addresses read 0 and change nothing. Parts 0 to 2 of a mesh word leave the RAM
+       word unchanged until part 3. Every ``hsize`` other than 2 gets ERROR and writes nothing,
+       ``CTRL`` included. A frame runs while software reads and rewrites its mesh words and
+       overwrites the working set, and ``CORE_STATUS`` shows the frame busy. A frame without a
+       commit keeps the active configuration. Of two commits the second is used. A cropped
+       configuration is taken whole.
+     - DR-07, DR-09
+   * - ``+test=frame +case=origins``
+     - Boxes at every origin column mod 8, 40 pixels wide, both parities on the coarser planes,
+       bursts split at 4 KB, bit-exact with group timing.
+     - DR-01, DR-10
+   * - ``+test=frame +case=negx``
+     - Tiles with a negative x difference and row straddles, bit-exact, with the cycles of every
+       group compared with the model's anchor rule.
+     - DR-02
+   * - ``+test=frame +case=gaze``
+     - Plane fallback near the frame edges, positions beyond the plane edges, a tile wholly
+       outside the plane and a quarter-plane box cut to 40 x 24. ``CORE_STATUS.BOX_OVERFLOW`` set.
+     -
+   * - ``+test=axi_error +case=small +seed=5``
+     - SLVERR on one burst and DECERR on another. The frame completes bit-exact with the data as
+       received, ``CORE_STATUS.AXI_ERROR`` is set, and the next frame clears it.
+     -
+   * - ``+test=overrun +case=small +seed=6``
+     - Two frame starts during a frame, one with the other eye. They are ignored, the frame is
+       bit-exact, nothing follows it, ``CORE_STATUS.OVERRUN`` is set with the frame's eye, and the
+       next frame clears it.
+     -
+   * - ``+test=resets +case=small +seed=7``
+     - A core reset alone, at the minimum length, three times in the fetch or the output of a
+       frame, with a mesh read racing it, and each time a full frame after it on the re-offered
+       commit. A long core reset during which ``CORE_STATUS``, a mesh read and a mesh part 3
+       write get ERROR and write nothing, while ``STATUS.CORE_IN_RESET`` reads 1. An AHB reset
+       alone, twice, in a frame and in AHB traffic: the frame completes, the working set is kept,
+       the commit is gone. A core reset after an AHB reset leaves no valid configuration and the
+       frame start is dropped. Both resets together, twice, in mid-traffic, then a dropped frame
+       start and a full frame after a new commit.
+     - DR-05, DR-07, DR-08
+   * - ``+test=first_cycle +case=small +seed=8``
+     - An AHB write then read in the first ``hclk`` cycle after ``ahb_hresetn`` rises, a read in
+       the first cycle, a mesh word written from the first cycle and a mesh read in the first
+       cycle. ``sb_frame_start`` in the first ``core_clk`` cycle after ``core_rst_n`` rises,
+       four times, each frame bit-exact. Both resets, then a frame start in the first cycle that
+       must be dropped.
+     - DR-04
+   * - ``+test=commit_core +case=small +seed=9``
+     - A core reset that the core first sees 0 to 35 cycles after the frame start, through the
+       whole commit handshake. The aborted frame gives no beat and no ``sb_frame_done``, and the
+       next frame start applies the last commit with a region swap, bit-exact.
+     - DR-06
+   * - ``+test=commit_ahb +case=small +seed=10``
+     - An AHB reset asserted 0 to 35 cycles after the frame start (plus a random fraction of a
+       cycle). The frame completes whole in the configuration that the region swap names, and
+       the commit is no longer pending. Then commit writes racing the frame start over 40 steps
+       of 0.5 ns: a commit done before the start must be taken, a later one is taken or stays
+       pending for the next frame.
+     - DR-06, DR-07
+
+DR-11 concerns the power grid and is covered by the flow, not by the bench.
+
+Group timing
+~~~~~~~~~~~~
+
+The model gives, for every group of four pixels, the number of stepper cycles that the anchor
+rule needs. The bench cannot see the stepper, so it measures the spacing of stream beats. Within
+a tile the box is complete before the first group is read, so the fetch cannot stall the
+stepper there. With ``tready`` held high the output FIFO never fills, and the filter pipeline
+after the stepper has a fixed latency. The spacing from one beat to the next within a tile row is
+then exactly the cycles of the later group, and the bench requires equality. The first group of a
+row may start after a bubble, so there the bench requires at least the model's count and reports
+the sum of the extra cycles. The first group of each tile is not timed, because its box may
+still be arriving.
+
+Two configurations
+~~~~~~~~~~~~~~~~~~
+
+The reset and commit runs need two configurations whose streams are both known. The case's own
+configuration is one. The other crops the frame to one tile less in x and in y and inverts every
+bit of ``ARCACHE`` and ``ARPROT``. Tiles do not depend on the frame size, so its stream is the
+case's top-left tiles in raster order. Every run that uses it checks the whole stream and the AXI
+attributes of every read against the configuration named by the region swap, so a configuration
+taken in part fails.
+
+Outcomes in the commit sweeps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Expected outcome
+   * - Core reset anywhere in the handshake
+     - The frame ends with no beat and no ``sb_frame_done``. The next frame start applies the
+       last commit, with ``sb_region_swap``.
+   * - AHB reset before the second ``hclk`` edge after the frame start
+     - The AHB side cannot yet have granted the copy, so the commit is cancelled. No region swap,
+       and the frame runs in the old configuration.
+   * - AHB reset later
+     - Either configuration, whole, as named by the region swap.
+   * - Commit done before the frame start
+     - Taken by the frame, with ``sb_region_swap``.
+   * - Commit done later
+     - Taken by the frame, or left pending and taken by the next frame start.
+
+After each point ``STATUS.PENDING`` must read as the outcome predicts.
+
+Results
+-------
+
+The results below are from the RTL as it stood at the first full run; each run is timed on the
+build machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+   * - (to be filled in)
+     -
+     -
+
+Known misses
+------------
+
+* The group timing is checked only while ``tready`` stays high, so it is off in the
+  back-pressure run.
+* ``CORE_STATUS.BOX_OVERFLOW`` is expected set for the ``gaze`` case alone, from the case's
+  description, and clear for every other case.
+* After a dropped frame start only ``CONFIG_VALID`` and ``FRAME_BUSY`` of ``CORE_STATUS`` are
+  checked, since the specification gives no value for the other bits then.
+* The specification does not say what the mesh staging register holds after an AHB reset, so
+  the bench writes whole mesh words again after any reset that cuts one.
+* A mesh word written with a new value while a frame reads it is not tested, because the
+  specification leaves the order free. Rewrites during frames use the word's own value.
+* The clock ratio is fixed at 2.5, so the two clocks take only five phase relations. The AHB reset
+  sweep adds fractions of a cycle to its reset times, and random idle cycles vary the phase of
+  each frame start.
+* The RTL runs start from Verilator's initial values. Resets from a random state are covered by
+  the gate-level runs of the sign-off command, and four-state behaviour after reset by the
+  project's own Icarus run.
+* The scan chains are not exercised here.
+* ``STATUS.COPY_BUSY`` is checked only at rest, not while a copy runs.
