@@ -1,0 +1,16 @@
+// Integrated clock gate of the ASAP7 library, test enable on scan_en.
+module wrp_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire scan_en,
+    output wire gclk
+);
+
+    ICGx1_ASAP7_75t_L u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (scan_en),
+        .GCLK (gclk)
+    );
+
+endmodule
