@@ -64,7 +64,8 @@ verification plan.
    * - DR-08
      - FIFO pointers behind a gate that is closed during reset keep random values.
      - medium
-     - Gates in front of registers with a reset open during reset (see DR-16 for how).
+     - No register with a reset sits behind a clock gate, so pointers and control state see
+       every reset cycle.
      - bench run ``resets`` from random start states, four-state Icarus run
    * - DR-09
      - A 32-bit write to the 128-bit mesh word without a write mask clears the other 96 bits.
@@ -114,6 +115,6 @@ verification plan.
      - Reset opens every gate in the AHB domain, so unreset storage loads bus data, and the
        asynchronous reset edge can clip a gated clock.
      - high
-     - Gates of unreset storage never open for reset. Others open only while both the raw
-       reset and its two-flop copy are asserted.
+     - Gates stand only in front of unreset storage and never open for reset, so no gate
+       enable depends on a reset edge.
      - bench run ``resets``, four-state Icarus run

@@ -171,10 +171,13 @@ Wait states and errors
      - OKAY
    * - ``CORE_STATUS`` read, mesh part 3 write, mesh read, with the core in reset
      - none, or until the reset is seen
-     - ERROR, nothing written
+     - ERROR
    * - access with ``hsize`` other than 2
      - none
      - ERROR, nothing written
+
+A part 3 mesh write that a reset cuts short may or may not have reached the RAM. After a core
+reset or an AHB reset, software writes the word again.
 
 An ERROR response takes the usual two cycles (``hresp`` high with ``hreadyout`` low, then both
 high).

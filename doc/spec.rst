@@ -37,8 +37,7 @@ directly as a synchronous reset in its own domain (no ASAP7 scan flop has an asy
 A two-flop synchronized copy of each reset goes to the other domain where that domain must know.
 
 Minimum reset lengths are 8 ``core_clk`` cycles for ``core_rst_n`` and 4 ``hclk`` cycles for
-``ahb_hresetn``. Both are long enough for the clock gates to open on reset (see below), and long
-enough for the other domain's two-flop synchronizer to see the reset (8 ns and 10 ns against the
+``ahb_hresetn``. Both are long enough for the other domain's two-flop synchronizer to see the reset (8 ns and 10 ns against the
 other clock's 2.5 ns and 1.0 ns).
 
 Datapath registers, the configuration registers and the active configuration are data and have
@@ -49,13 +48,13 @@ reset, ``ahb_hreadyout`` high and ``ahb_hresp`` low in AHB reset), so no port ac
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are ICG cells behind ``wrp_clock_gate``. The test enable is ``scan_en``. A gate in
-front of registers that have a reset opens on reset only while both the raw reset and its
-two-flop copy in the same domain are asserted, so the gate enable both rises and falls
-synchronously. A gate in front of storage without a reset (configuration, pending snapshot,
-active configuration, datapath) never opens for reset, so that storage is never written during a
-reset. ``scan_mode`` high holds the reset opening off and blocks the cross-domain reset flags,
-so that capture in test mode stays inside one domain.
+Clock gates are ICG cells behind ``wrp_clock_gate``, with the test enable on ``scan_en``.
+They sit only in front of storage without a reset (working set, pending snapshot, active
+configuration, datapath registers), and a gate never opens for reset, so that storage is never
+written during a reset. No register with a reset is behind a gate, so every control register
+sees its reset whatever the gate enables do, and no gate enable depends on an asynchronous
+reset edge. ``scan_mode`` high blocks the cross-domain reset flags, so that capture in test mode
+stays inside one domain.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

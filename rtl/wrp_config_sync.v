@@ -25,14 +25,12 @@ module wrp_config_sync (
     input  wire [127:0] mesh_wdata,
     output wire         mesh_done,
     output wire [31:0]  mesh_rdata,
-    output wire         ahb_reset_open,
 
     // core side, to and from the frame control
     input  wire         copy_start,
     output wire         copy_end,
     output wire         copy_apply,
     input  wire [5:0]   core_status,
-    output wire         core_reset_open,
 
     // core side, to and from the scheduler
     output wire         macc_start,
@@ -62,9 +60,6 @@ module wrp_config_sync (
         .d     (1'b1),
         .q     (core_ready)
     );
-
-    assign ahb_reset_open = ~ahb_hresetn & ~ahb_ready & ~scan_mode;
-    assign core_reset_open = ~core_rst_n & ~core_ready & ~scan_mode;
 
     // The flags and the status synchronizers are not cleared by the receiving domain's reset,
     // so that they show the other domain's true state in the first cycle after that reset.

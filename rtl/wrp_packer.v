@@ -1,7 +1,7 @@
 // Stream packer and output FIFO.
 // Lane results of a group are collected as the lanes deliver them, and the group's beat is
-// pushed when its last lane arrives, three cycles after the window's done tag. The FIFO holds 16
-// beats: a registered head that drives the stream port and 15 entries behind it. out_stop asks
+// pushed when its last lane arrives, three cycles after the window's done tag. The FIFO holds 12
+// beats: a registered head that drives the stream port and 11 entries behind it. out_stop asks
 // the stepper to stop while fewer than 10 entries are free, which covers every group in flight.
 module wrp_packer (
     input  wire         core_clk,
@@ -106,22 +106,22 @@ module wrp_packer (
         end else begin
             m_axis_tvalid <= head_next;
             stored <= stored_next;
-            out_stop <= (occupancy_next > 5'd6);
+            out_stop <= (occupancy_next > 5'd2);
             frame_done <= pop & m_axis_tlast & head[125];
             if (unload) begin
-                read_index <= (read_index == 4'd14) ? 4'd0 : read_index + 4'd1;
+                read_index <= (read_index == 4'd10) ? 4'd0 : read_index + 4'd1;
             end
             if (store) begin
-                write_index <= (write_index == 4'd14) ? 4'd0 : write_index + 4'd1;
+                write_index <= (write_index == 4'd10) ? 4'd0 : write_index + 4'd1;
             end
         end
     end
 
     // FIFO entries
-    wire [1889:0] entries;
+    wire [1385:0] entries;
 
     generate
-        for (k = 0; k < 15; k = k + 1) begin : gen_entry
+        for (k = 0; k < 11; k = k + 1) begin : gen_entry
             localparam [3:0] INDEX = k;
             wire         entry_clk;
             reg  [125:0] entry;

@@ -45,19 +45,20 @@ module wrp_window (
     genvar l;
 
     // Bank read addresses
-    // The window covers pixel pairs wx/2 to wx/2 + 3, one in each bank column q. Bank column q
-    // serves the first pair m >= wx/2 with m mod 4 = q, in word column (wx/2 + 3 - q) / 4.
+    // Bank column q serves the first pixel pair at or after wx/2 whose index is q mod 4, one word
+    // on when q < (wx/2) mod 4, and the even-row banks serve row wy + 1 when wy is odd. A word
+    // past the box may wrap within the half, which is harmless since its pixels have zero weight.
     wire [4:0] pair = s0_wx[5:1];
-    wire [3:0] row_pair_even = s0_wy[4:1] + {3'd0, s0_wy[0]};
-    wire [3:0] row_pair_odd = s0_wy[4:1];
+    wire [3:0] row_pair = s0_wy[4:1];
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : gen_address
-            localparam [6:0] SPAN = 3 - (b % 4);
-            wire [3:0] row_pair = (b < 4) ? row_pair_even : row_pair_odd;
-            wire [6:0] word_column = ({2'd0, pair} + SPAN) >> 2;
+            localparam [2:0] SPAN = 3 - (b % 4);
+            wire [2:0] column_carry = ({1'b0, pair[1:0]} + SPAN) >> 2;
+            wire [2:0] row_skip = (b < 4) ? {s0_wy[0], 1'b0, s0_wy[0]} : 3'd0;
+            wire [5:0] word = {row_pair, 2'd0} + {2'd0, row_pair} + {3'd0, pair[4:2]} + {3'd0, column_carry} + {3'd0, row_skip};
 
-            assign bank_raddr[7*b +: 7] = {s0_half, 6'd0} + {1'b0, row_pair, 2'd0} + {3'd0, row_pair} + word_column;
+            assign bank_raddr[7*b +: 7] = {s0_half, word};
             assign bank_ren[b] = s0_read;
         end
     endgenerate
