@@ -2,6 +2,7 @@
 
 import sys
 from collections import Counter
+import os
 from pathlib import Path
 
 from frames import gaze_case, negx_case, origins_case, reference_case, small_case
@@ -9,7 +10,7 @@ from lens import field_margins
 from wrp_model import (LANES, fetch_beats, frame_cycles, group_schedule, register_writes, run_frame,
                        stream_beats, tile_coords, footprint, unpack_cell)
 
-CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+CASES_DIR = Path(os.environ.get("WRP_CASES_DIR", Path(__file__).resolve().parent.parent / "tests" / "cases"))
 
 
 def ahb_lines(case):

@@ -1,0 +1,52 @@
+# Passionflower-WRP: models, checks, flow and sign-off
+PYTHON ?= python3
+SIGNOFF_CORES ?= 8
+
+.PHONY: all model model-check cases-check lint xcheck xcheck-selftest bench-signoff early ci signoff help
+
+all: place
+
+include flow/flow.mk
+
+# Reference model
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/test_model.py --mutants
+
+model:
+	$(PYTHON) model/estimate.py
+	$(PYTHON) model/make_cases.py
+
+# The committed cases are what the model writes now
+cases-check:
+	rm -rf build/cases
+	mkdir -p build/cases
+	WRP_CASES_DIR=$(CURDIR)/build/cases $(PYTHON) model/make_cases.py > build/cases/make_cases.log
+	for case in ref small origins negx gaze; do \
+		diff -r -q tests/cases/$$case build/cases/$$case || { echo "tests/cases/$$case is stale"; exit 1; }; \
+	done
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+		tb/models/*.v --top-module wrp
+
+# Four-state reset check, and the same check on a design without a reset
+xcheck:
+	tests/checks/xcheck.sh
+
+xcheck-selftest:
+	tests/checks/xcheck_selftest.sh
+
+# Sign-off checks that need only the sources
+bench-signoff:
+	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+
+# Constraints and taps on the placed database
+early: $(FLOW_STAMPS)/place.done
+	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+ci: model-check cases-check lint xcheck xcheck-selftest bench-signoff place floorplan-check floorplan-check-bad early
+
+# Every stage to GDS, then the whole sign-off run
+signoff: final xcheck
+	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES)
