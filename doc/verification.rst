@@ -94,7 +94,8 @@ Checks in every run
 
 The first failure prints ``BENCH FAIL`` with the run, the reason and, for a stream mismatch, the
 beat, its tile, row and group, and the expected and seen fields, and then ends the run. The last
-line is ``BENCH PASS`` only when nothing failed.
+line is ``BENCH PASS`` only when nothing failed. Each run also prints the core cycle at which
+each frame and each reset starts, so that a failure can be placed in its run.
 
 Runs
 ----
@@ -110,9 +111,10 @@ Runs
        the beats over the cycles from ``sb_frame_start`` to the last beat, and fails below 0.8.
        Prints the model's estimate beside it.
      - DR-03
-   * - ``+test=backpressure +case=ref +seed=11``
-     - Two frames with random ``tready`` and stalls, random ``arready``, ``rvalid`` gaps and extra
-       latency, bit-exact, the second without a commit and without a region swap.
+   * - ``+test=backpressure +case=ref +seed=3``
+     - Four frames of the reference case with random ``tready`` and stalls, random ``arready``,
+       ``rvalid`` gaps and extra latency, bit-exact, the later three without a commit and without
+       a region swap.
      - DR-01, DR-10
    * - ``+test=registers +case=small +seed=3``
      - Read-back of every configuration register after the script, and of every mesh part
@@ -124,15 +126,16 @@ Runs
        commit keeps the active configuration. Of two commits the second is used. A cropped
        configuration is taken whole.
      - DR-07, DR-09
-   * - ``+test=frame +case=origins``
+   * - ``+test=frame +case=origins +seed=1``
      - Boxes at every origin column mod 8, 40 pixels wide, both parities on the coarser planes,
-       bursts split at 4 KB, bit-exact with group timing.
+       bursts split at 4 KB, bit-exact with group timing. Then six frames under back-pressure, as
+       in the back-pressure run, in every frame run.
      - DR-01, DR-10
-   * - ``+test=frame +case=negx``
+   * - ``+test=frame +case=negx +seed=4``
      - Tiles with a negative x difference and row straddles, bit-exact, with the cycles of every
        group compared with the model's anchor rule.
      - DR-02
-   * - ``+test=frame +case=gaze``
+   * - ``+test=frame +case=gaze +seed=2``
      - Plane fallback near the frame edges, positions beyond the plane edges, a tile wholly
        outside the plane and a quarter-plane box cut to 40 x 24. ``CORE_STATUS.BOX_OVERFLOW`` set.
      -
@@ -226,8 +229,12 @@ After each point ``STATUS.PENDING`` must read as the outcome predicts.
 Results
 -------
 
-The results below are from the RTL as it stood at the first full run; each run is timed on the
-build machine.
+All twelve runs were made on the RTL of ``design.json`` with ``+period_ns=1.0``. Each time is
+the wall-clock time of the run alone on the build machine, and together they take 3.6 s. The
+workload run gives 35,050 cycles for the reference frame, 0.935 pixels per lane per cycle, against
+35,013 cycles (0.936) in the model's estimate. The longest AHB wait seen in any run is 7 ``hclk``
+cycles. In every frame with ``tready`` held high, each group took exactly the model's count, with
+no extra cycle at any row start.
 
 .. list-table::
    :header-rows: 1
@@ -235,15 +242,62 @@ build machine.
    * - Run
      - Result
      - Seconds
-   * - (to be filled in)
-     -
-     -
+   * - ``test=workload,case=ref``
+     - pass, figure 0.9349
+     - 0.41
+   * - ``test=backpressure,case=ref,seed=3``
+     - pass
+     - 1.60
+   * - ``test=registers,case=small,seed=3``
+     - pass
+     - 0.10
+   * - ``test=frame,case=origins,seed=1``
+     - pass
+     - 0.16
+   * - ``test=frame,case=negx,seed=4``
+     - fail, see below
+     - 0.04
+   * - ``test=frame,case=gaze,seed=2``
+     - pass
+     - 0.19
+   * - ``test=axi_error,case=small,seed=5``
+     - pass
+     - 0.05
+   * - ``test=overrun,case=small,seed=6``
+     - pass
+     - 0.05
+   * - ``test=resets,case=small,seed=7``
+     - pass
+     - 0.13
+   * - ``test=first_cycle,case=small,seed=8``
+     - pass
+     - 0.10
+   * - ``test=commit_core,case=small,seed=9``
+     - pass
+     - 0.22
+   * - ``test=commit_ahb,case=small,seed=10``
+     - pass
+     - 0.54
+
+The runs also pass with ``core_clk`` at 0.8, 1.3 and 2.0 ns. They pass as well when built with
+``--x-initial unique`` and started from three random initial states. The randomized runs pass
+with 30 further seeds each, and the back-pressure run on the reference case as well.
+
+Under back-pressure a tile is sometimes wrong from its first beat. In the ``negx`` run with seed
+4, the first frame under back-pressure has its tile 2 box complete at core cycle 4039, after
+tile 1 has ended at cycle 3915. Tile 2 does not start until cycle 4233, ten cycles after the
+following box has arrived, and its first beat (stream beat 256) differs in every lane. 6 of 20
+seeds fail the ``negx`` frame run in this way, 2 of 20 the ``gaze`` run, and none of 20 the
+``origins`` run. The fault needs random ``tready`` and random AXI timing together, and neither
+alone shows it. An earlier state of the RTL failed the same way on the reference case (5 of 40
+seeds), with a tile whose box had arrived while the tile before it was held by ``tready``.
+``+seed=4`` is kept in the ``negx`` run so that the fault stays visible until the RTL is fixed.
 
 Known misses
 ------------
 
-* The group timing is checked only while ``tready`` stays high, so it is off in the
-  back-pressure run.
+* The group timing is checked only while ``tready`` stays high, so it is off in every frame under
+  back-pressure.
 * ``CORE_STATUS.BOX_OVERFLOW`` is expected set for the ``gaze`` case alone, from the case's
   description, and clear for every other case.
 * After a dropped frame start only ``CONFIG_VALID`` and ``FRAME_BUSY`` of ``CORE_STATUS`` are

@@ -230,15 +230,15 @@ module wrp_tile_sched (
     // tile origin in place, one term a step. With ox = 32 and oy = 16 the origin gains ox*UX,
     // oy*UY, C(32)*UXX = (512 - 16)*UXX, C(16)*UYY = (128 - 8)*UYY and ox*oy*UXY = 512*UXY, and
     // the first differences gain ox*UXX and oy*UXY, or oy*UYY and ox*UXY. UX and UY are used for
-    // the origin before they are changed. The first differences never leave 25 bits, so they are
+    // the origin before they are changed. The first differences never leave 26 bits, so they are
     // kept that narrow and sign-extended where used.
 
     reg  [34:0]  setup_u;
     reg  [34:0]  setup_v;
-    reg  [24:0]  setup_ux;
-    reg  [24:0]  setup_vx;
-    reg  [24:0]  setup_uy;
-    reg  [24:0]  setup_vy;
+    reg  [25:0]  setup_ux;
+    reg  [25:0]  setup_vx;
+    reg  [25:0]  setup_uy;
+    reg  [25:0]  setup_vy;
     reg  [15:0]  cell_uxx;
     reg  [15:0]  cell_vxx;
     reg  [15:0]  cell_uyy;
@@ -246,10 +246,10 @@ module wrp_tile_sched (
     reg  [15:0]  cell_uxy;
     reg  [15:0]  cell_vxy;
 
-    wire [34:0] wide_ux = {{10{setup_ux[24]}}, setup_ux};
-    wire [34:0] wide_vx = {{10{setup_vx[24]}}, setup_vx};
-    wire [34:0] wide_uy = {{10{setup_uy[24]}}, setup_uy};
-    wire [34:0] wide_vy = {{10{setup_vy[24]}}, setup_vy};
+    wire [34:0] wide_ux = {{9{setup_ux[25]}}, setup_ux};
+    wire [34:0] wide_vx = {{9{setup_vx[25]}}, setup_vx};
+    wire [34:0] wide_uy = {{9{setup_uy[25]}}, setup_uy};
+    wire [34:0] wide_vy = {{9{setup_vy[25]}}, setup_vy};
     wire [34:0] wide_uxx = {{19{cell_uxx[15]}}, cell_uxx};
     wire [34:0] wide_vxx = {{19{cell_vxx[15]}}, cell_vxx};
     wire [34:0] wide_uyy = {{19{cell_uyy[15]}}, cell_uyy};
@@ -295,10 +295,10 @@ module wrp_tile_sched (
     // A subtracted term enters inverted, with its +1 as the carry in.
     wire origin_borrow = take_origin[3] | take_origin[5];
 
-    wire [24:0] diff_term_ux = ((wide_uxx[24:0] << 5) & {25{take_diff[0]}}) | ((wide_uxy[24:0] << 4) & {25{take_diff[1]}});
-    wire [24:0] diff_term_vx = ((wide_vxx[24:0] << 5) & {25{take_diff[0]}}) | ((wide_vxy[24:0] << 4) & {25{take_diff[1]}});
-    wire [24:0] diff_term_uy = ((wide_uyy[24:0] << 4) & {25{take_diff[2]}}) | ((wide_uxy[24:0] << 5) & {25{take_diff[3]}});
-    wire [24:0] diff_term_vy = ((wide_vyy[24:0] << 4) & {25{take_diff[2]}}) | ((wide_vxy[24:0] << 5) & {25{take_diff[3]}});
+    wire [25:0] diff_term_ux = ((wide_uxx[25:0] << 5) & {26{take_diff[0]}}) | ((wide_uxy[25:0] << 4) & {26{take_diff[1]}});
+    wire [25:0] diff_term_vx = ((wide_vxx[25:0] << 5) & {26{take_diff[0]}}) | ((wide_vxy[25:0] << 4) & {26{take_diff[1]}});
+    wire [25:0] diff_term_uy = ((wide_uyy[25:0] << 4) & {26{take_diff[2]}}) | ((wide_uxy[25:0] << 5) & {26{take_diff[3]}});
+    wire [25:0] diff_term_vy = ((wide_vyy[25:0] << 4) & {26{take_diff[2]}}) | ((wide_vxy[25:0] << 5) & {26{take_diff[3]}});
 
     wire setup_gclk;
 
@@ -318,10 +318,10 @@ module wrp_tile_sched (
             cell_uyy <= mesh_rdata[111:96];
             cell_vyy <= mesh_rdata[127:112];
         end else if (cell_word1_here) begin
-            setup_ux <= mesh_rdata[24:0];
-            setup_vx <= mesh_rdata[49:25];
-            setup_uy <= mesh_rdata[74:50];
-            setup_vy <= mesh_rdata[99:75];
+            setup_ux <= {mesh_rdata[24], mesh_rdata[24:0]};
+            setup_vx <= {mesh_rdata[49], mesh_rdata[49:25]};
+            setup_uy <= {mesh_rdata[74], mesh_rdata[74:50]};
+            setup_vy <= {mesh_rdata[99], mesh_rdata[99:75]};
             cell_uxy <= {{2{mesh_rdata[113]}}, mesh_rdata[113:100]};
             cell_vxy <= {{2{mesh_rdata[127]}}, mesh_rdata[127:114]};
         end else begin
@@ -339,7 +339,7 @@ module wrp_tile_sched (
     // the stepper takes it. The box arrives a few cycles after the stepping ends, so it is written
     // into whichever slot holds the one finished tile still without a box.
 
-    localparam TILE_W = 271;
+    localparam TILE_W = 275;
     localparam BOX_W = 37;
 
     wire [TILE_W-1:0] setup_tile = {setup_last, setup_first, setup_region, setup_half,
@@ -363,13 +363,14 @@ module wrp_tile_sched (
     reg               eng_run;
     reg  [2:0]        eng_col;
     reg  [3:0]        eng_row;
+    reg               eng_row_end;
     reg               drain_busy;
     reg               result_valid;
+    reg               result_pending;
     reg  [BOX_W-1:0]  result_box;
     reg               arq_valid;
     wire              arq_take;
 
-    wire eng_row_end = (eng_col == 3'd7);
     wire eng_tile_end = eng_run & eng_row_end & (eng_row == 4'd15);
 
     wire td_pop = queue0_valid & queue0_boxed & td_ready;
@@ -379,11 +380,18 @@ module wrp_tile_sched (
     wire slot_to_queue0 = queue0_open & ~queue1_valid & slot_done;
     wire queue1_open = ~queue1_valid | queue1_to_queue0;
     wire slot_to_queue1 = slot_done & ~slot_to_queue0 & queue1_open;
-    wire slot_open = ~slot_valid | slot_to_queue0 | slot_to_queue1;
 
-    // The fetch may fall behind by at most one box, so we hold a new tile while an older box
-    // still waits for the fetch or is still being reduced.
-    wire fetch_room = ~(arq_valid & ~arq_take) & ~drain_busy;
+    // A new tile may start when the engine slot is empty or its tile moves on now. We count on
+    // the move only when queue1 is empty, so that td_ready from the stepper does not reach the
+    // engine's wide load enables. With a full queue the start comes a cycle later.
+    wire slot_open = ~slot_valid | (slot_done & ~queue1_valid);
+
+    // A finished box waits in the result register while the address queue holds an older one.
+    // We start a new tile only while at most one box is in reduction, result or queue, so the
+    // tile's box always finds the result register free.
+    wire box_reducing = drain_busy | eng_tile_end;
+    wire box_queued = arq_valid & ~arq_take;
+    wire fetch_room = ~(box_reducing & result_pending) & ~(box_reducing & box_queued) & ~(result_pending & box_queued);
     wire eng_start = setup_ready & slot_open & fetch_room;
 
     wire slot_unboxed = slot_valid & ~slot_boxed & ~eng_run;
@@ -515,20 +523,20 @@ module wrp_tile_sched (
     assign td_valid = queue0_valid & queue0_boxed;
     assign td_u = queue0_tile[34:0];
     assign td_v = queue0_tile[69:35];
-    assign td_ux = {{10{queue0_tile[94]}}, queue0_tile[94:70]};
-    assign td_vx = {{10{queue0_tile[119]}}, queue0_tile[119:95]};
-    assign td_uy = {{10{queue0_tile[144]}}, queue0_tile[144:120]};
-    assign td_vy = {{10{queue0_tile[169]}}, queue0_tile[169:145]};
-    assign td_uxx = queue0_tile[185:170];
-    assign td_vxx = queue0_tile[201:186];
-    assign td_uyy = queue0_tile[217:202];
-    assign td_vyy = queue0_tile[233:218];
-    assign td_uxy = queue0_tile[249:234];
-    assign td_vxy = queue0_tile[265:250];
-    assign td_half = queue0_tile[266];
-    assign td_region = queue0_tile[268:267];
-    assign td_first = queue0_tile[269];
-    assign td_last = queue0_tile[270];
+    assign td_ux = {{9{queue0_tile[95]}}, queue0_tile[95:70]};
+    assign td_vx = {{9{queue0_tile[121]}}, queue0_tile[121:96]};
+    assign td_uy = {{9{queue0_tile[147]}}, queue0_tile[147:122]};
+    assign td_vy = {{9{queue0_tile[173]}}, queue0_tile[173:148]};
+    assign td_uxx = queue0_tile[189:174];
+    assign td_vxx = queue0_tile[205:190];
+    assign td_uyy = queue0_tile[221:206];
+    assign td_vyy = queue0_tile[237:222];
+    assign td_uxy = queue0_tile[253:238];
+    assign td_vxy = queue0_tile[269:254];
+    assign td_half = queue0_tile[270];
+    assign td_region = queue0_tile[272:271];
+    assign td_first = queue0_tile[273];
+    assign td_last = queue0_tile[274];
     assign td_eye = frame_eye;
     assign td_scale = queue0_box[36:35];
     assign td_bx0 = queue0_box[34:23];
@@ -539,37 +547,37 @@ module wrp_tile_sched (
     // Box engine state
     // Per row b we keep the row start U(0,b), its first difference D(0,b) and the row step
     // E(b) = U(0,b+1) - U(0,b). Along the row a group of four moves by 4D + 6UXX and D by 4UXX.
-    // D and E stay within 25 bits for any field values, so they are held that narrow.
+    // D and E stay within 26 bits for any field values, so they are held that narrow.
 
-    wire [24:0] slot_uxx = {{9{slot_tile[185]}}, slot_tile[185:170]};
-    wire [24:0] slot_vxx = {{9{slot_tile[201]}}, slot_tile[201:186]};
-    wire [24:0] slot_uyy = {{9{slot_tile[217]}}, slot_tile[217:202]};
-    wire [24:0] slot_vyy = {{9{slot_tile[233]}}, slot_tile[233:218]};
-    wire [24:0] slot_uxy = {{9{slot_tile[249]}}, slot_tile[249:234]};
-    wire [24:0] slot_vxy = {{9{slot_tile[265]}}, slot_tile[265:250]};
+    wire [25:0] slot_uxx = {{10{slot_tile[189]}}, slot_tile[189:174]};
+    wire [25:0] slot_vxx = {{10{slot_tile[205]}}, slot_tile[205:190]};
+    wire [25:0] slot_uyy = {{10{slot_tile[221]}}, slot_tile[221:206]};
+    wire [25:0] slot_vyy = {{10{slot_tile[237]}}, slot_tile[237:222]};
+    wire [25:0] slot_uxy = {{10{slot_tile[253]}}, slot_tile[253:238]};
+    wire [25:0] slot_vxy = {{10{slot_tile[269]}}, slot_tile[269:254]};
 
     reg  [34:0]  group_u;
     reg  [34:0]  group_v;
-    reg  [24:0]  group_du;
-    reg  [24:0]  group_dv;
+    reg  [25:0]  group_du;
+    reg  [25:0]  group_dv;
     reg  [34:0]  row_u;
     reg  [34:0]  row_v;
-    reg  [24:0]  row_du;
-    reg  [24:0]  row_dv;
-    reg  [24:0]  row_step_u;
-    reg  [24:0]  row_step_v;
+    reg  [25:0]  row_du;
+    reg  [25:0]  row_dv;
+    reg  [25:0]  row_step_u;
+    reg  [25:0]  row_step_v;
     reg  [17:0]  triple_uxx;
     reg  [17:0]  triple_vxx;
 
-    wire [34:0] wide_group_du = {{10{group_du[24]}}, group_du};
-    wire [34:0] wide_group_dv = {{10{group_dv[24]}}, group_dv};
+    wire [34:0] wide_group_du = {{9{group_du[25]}}, group_du};
+    wire [34:0] wide_group_dv = {{9{group_dv[25]}}, group_dv};
     wire [34:0] wide_triple_uxx = {{17{triple_uxx[17]}}, triple_uxx};
     wire [34:0] wide_triple_vxx = {{17{triple_vxx[17]}}, triple_vxx};
 
-    wire [34:0] next_row_u = row_u + {{10{row_step_u[24]}}, row_step_u};
-    wire [34:0] next_row_v = row_v + {{10{row_step_v[24]}}, row_step_v};
-    wire [24:0] next_row_du = row_du + slot_uxy;
-    wire [24:0] next_row_dv = row_dv + slot_vxy;
+    wire [34:0] next_row_u = row_u + {{9{row_step_u[25]}}, row_step_u};
+    wire [34:0] next_row_v = row_v + {{9{row_step_v[25]}}, row_step_v};
+    wire [25:0] next_row_du = row_du + slot_uxy;
+    wire [25:0] next_row_dv = row_dv + slot_vxy;
 
     wire [34:0] step_du = wide_group_du << 2;
     wire [34:0] step_dv = wide_group_dv << 2;
@@ -641,12 +649,15 @@ module wrp_tile_sched (
             eng_run <= 1'b0;
             eng_col <= 3'd0;
             eng_row <= 4'd0;
+            eng_row_end <= 1'b0;
         end else if (eng_start) begin
             eng_run <= 1'b1;
             eng_col <= 3'd0;
             eng_row <= 4'd0;
+            eng_row_end <= 1'b0;
         end else if (eng_run) begin
             eng_col <= eng_col + 3'd1;
+            eng_row_end <= (eng_col == 3'd6);
             if (eng_row_end) begin
                 eng_row <= eng_row + 4'd1;
             end
@@ -664,8 +675,8 @@ module wrp_tile_sched (
 
     wire [34:0] double_du = wide_group_du << 1;
     wire [34:0] double_dv = wide_group_dv << 1;
-    wire [34:0] wide_slot_uxx = {{10{slot_uxx[24]}}, slot_uxx};
-    wire [34:0] wide_slot_vxx = {{10{slot_vxx[24]}}, slot_vxx};
+    wire [34:0] wide_slot_uxx = {{9{slot_uxx[25]}}, slot_uxx};
+    wire [34:0] wide_slot_vxx = {{9{slot_vxx[25]}}, slot_vxx};
 
     wire [34:0] lane2_sum_u = group_u ^ double_du ^ wide_slot_uxx;
     wire [34:0] lane2_carry_u = {majority(group_u[33:0], double_du[33:0], wide_slot_uxx[33:0]), 1'b0};
@@ -835,8 +846,8 @@ module wrp_tile_sched (
 
     always @(posedge core_clk) begin
         if (eng_tile_end) begin
-            drain_region <= slot_tile[268:267];
-            drain_half <= slot_tile[266];
+            drain_region <= slot_tile[272:271];
+            drain_half <= slot_tile[270];
         end
     end
 
@@ -929,6 +940,17 @@ module wrp_tile_sched (
     wire [4:0] chosen_ylim = use_plane0 ? span_y0[4:0] : (use_plane1 ? span_y1[4:0] : (fit_y2 ? span_y2[4:0] : 5'd23));
 
     reg          result_half;
+    wire         result_move = result_pending & (~arq_valid | arq_take);
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            result_pending <= 1'b0;
+        end else if (plane_valid) begin
+            result_pending <= 1'b1;
+        end else if (result_move) begin
+            result_pending <= 1'b0;
+        end
+    end
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -954,42 +976,49 @@ module wrp_tile_sched (
     end
 
     // Fetch setup
-    // The box's first row address BASE + by0 * STRIDE + bx0 / 8 (in 32-byte units). We take the
-    // base when the box arrives, form by0 * STRIDE in six shift-and-add steps over two bits of by0
-    // each, add it in a seventh step and the column offset in an eighth.
+    // The box's first row address BASE + by0 * STRIDE + bx0 / 8 (in 32-byte units). We form
+    // by0 * STRIDE in six shift-and-add steps over two bits of by0 each, add bx0 / 8 in a seventh,
+    // and add the plane base in two more, low half first with its carry kept, since the box has
+    // time to spare and a full-width add would be the longest path here.
 
     reg          arq_half;
     reg  [1:0]   arq_scale;
     reg  [2:0]   arq_phase;
     reg  [8:0]   arq_column;
-    reg          arq_add_product;
-    reg          arq_add_column;
     reg  [4:0]   arq_wlim;
     reg  [4:0]   arq_ylim;
     reg  [11:0]  arq_rows;
     reg  [26:0]  arq_product;
-    reg  [2:0]   arq_step;
+    reg  [3:0]   arq_step;
     reg          arq_ready;
     reg  [34:0]  arq_addr;
+    reg          arq_carry;
     reg  [2:0]   arq_beats;
 
     wire [1:0] result_scale = result_box[36:35];
-    wire [34:0] result_base = (result_scale == 2'd0) ? cfg_base[34:0] : ((result_scale == 2'd1) ? cfg_base[69:35] : cfg_base[104:70]);
     // verilator lint_off UNUSEDSIGNAL
     wire [5:0] result_span = {3'd0, result_box[25:23]} + result_box[10:5];
     // verilator lint_on UNUSEDSIGNAL
 
-    wire [14:0] arq_stride = (arq_scale == 2'd0) ? cfg_plane_stride[14:0] : ((arq_scale == 2'd1) ? cfg_plane_stride[29:15] : cfg_plane_stride[44:30]);
+    wire [14:0] arq_stride = (arq_scale == 2'd0) ? cfg_plane_stride[14:0]
+                           : ((arq_scale == 2'd1) ? cfg_plane_stride[29:15] : cfg_plane_stride[44:30]);
+    wire [34:0] arq_base = (arq_scale == 2'd0) ? cfg_base[34:0]
+                         : ((arq_scale == 2'd1) ? cfg_base[69:35] : cfg_base[104:70]);
     wire [26:0] arq_add_hi = arq_rows[11] ? {11'd0, arq_stride, 1'b0} : 27'd0;
     wire [26:0] arq_add_lo = arq_rows[10] ? {12'd0, arq_stride} : 27'd0;
     wire [26:0] arq_shifted = arq_product << 2;
     wire [26:0] arq_save_sum = arq_shifted ^ arq_add_hi ^ arq_add_lo;
-    wire [25:0] arq_save_carry = (arq_shifted[25:0] & arq_add_hi[25:0]) | (arq_shifted[25:0] & arq_add_lo[25:0]) | (arq_add_hi[25:0] & arq_add_lo[25:0]);
+    wire [25:0] arq_save_carry = (arq_shifted[25:0] & arq_add_hi[25:0]) | (arq_shifted[25:0] & arq_add_lo[25:0])
+                               | (arq_add_hi[25:0] & arq_add_lo[25:0]);
+    wire [18:0] arq_low_sum = {1'b0, arq_base[17:0]} + {1'b0, arq_product[17:0]};
+
+    wire arq_busy = arq_valid & ~arq_ready;
+    wire arq_multiply = arq_busy & (arq_step < 4'd6);
+    wire arq_add_column = arq_busy & (arq_step == 4'd6);
+    wire arq_add_low = arq_busy & (arq_step == 4'd7);
+    wire arq_add_high = arq_busy & (arq_step == 4'd8);
 
     reg          iss_active;
-
-    wire arq_multiply = arq_valid & ~arq_ready & ~(arq_step[2] & arq_step[1]);
-    wire [34:0] arq_addend = arq_add_product ? {8'd0, arq_product} : {26'd0, arq_column};
 
     assign arq_take = arq_valid & arq_ready & ~iss_active;
 
@@ -997,49 +1026,42 @@ module wrp_tile_sched (
         if (!core_rst_n) begin
             arq_valid <= 1'b0;
             arq_ready <= 1'b0;
-            arq_step <= 3'd0;
-            arq_add_product <= 1'b0;
-            arq_add_column <= 1'b0;
-        end else begin
-            arq_add_product <= arq_valid & ~arq_ready & (arq_step == 3'd5);
-            arq_add_column <= arq_add_product;
-            if (result_valid) begin
-                arq_valid <= 1'b1;
-                arq_ready <= 1'b0;
-                arq_step <= 3'd0;
-            end else if (arq_take) begin
-                arq_valid <= 1'b0;
-            end else begin
-                if (arq_valid & ~arq_ready & (arq_step != 3'd7)) begin
-                    arq_step <= arq_step + 3'd1;
-                end
-                if (arq_add_column) begin
-                    arq_ready <= 1'b1;
-                end
+            arq_step <= 4'd0;
+        end else if (result_move) begin
+            arq_valid <= 1'b1;
+            arq_ready <= 1'b0;
+            arq_step <= 4'd0;
+        end else if (arq_take) begin
+            arq_valid <= 1'b0;
+        end else if (arq_busy) begin
+            arq_step <= arq_step + 4'd1;
+            if (arq_add_high) begin
+                arq_ready <= 1'b1;
             end
         end
     end
 
     always @(posedge core_clk) begin
-        if (result_valid) begin
+        if (result_move) begin
             arq_half <= result_half;
             arq_scale <= result_scale;
             arq_phase <= result_box[25:23];
+            arq_column <= result_box[34:26];
             arq_rows <= result_box[22:11];
             arq_wlim <= result_box[10:6];
             arq_ylim <= result_box[4:0];
-            arq_column <= result_box[34:26];
             arq_product <= 27'd0;
-            arq_addr <= result_base;
             arq_beats <= result_span[5:3] + 3'd1;
-        end else begin
-            if (arq_multiply) begin
-                arq_product <= arq_save_sum + {arq_save_carry, 1'b0};
-                arq_rows <= arq_rows << 2;
-            end
-            if (arq_add_product | arq_add_column) begin
-                arq_addr <= arq_addr + arq_addend;
-            end
+        end else if (arq_multiply) begin
+            arq_product <= arq_save_sum + {arq_save_carry, 1'b0};
+            arq_rows <= arq_rows << 2;
+        end else if (arq_add_column) begin
+            arq_product <= arq_product + {18'd0, arq_column};
+        end else if (arq_add_low) begin
+            arq_addr[17:0] <= arq_low_sum[17:0];
+            arq_carry <= arq_low_sum[18];
+        end else if (arq_add_high) begin
+            arq_addr[34:18] <= arq_base[34:18] + {8'd0, arq_product[26:18]} + {16'd0, arq_carry};
         end
     end
 

@@ -942,6 +942,7 @@ module wrp_tb;
   endtask
 
   task automatic run_frame(input int old_config, input int new_config, input int rule, input string what);
+    $display("cycle %0d: %s", cycle, what);
     open_frame(old_config, new_config, rule);
     pulse_frame_start(case_eye);
     wait_frame(what);
@@ -1070,11 +1071,13 @@ module wrp_tb;
     axi_gaps = 1;
     run_frame(CFG_NONE, CFG_CASE, SWAP_MUST, "first frame under back-pressure");
     check_core_status(core_status_after(0, 0), 6'h3F, "after the first frame");
-    run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, "second frame under back-pressure");
-    check_core_status(core_status_after(0, 0), 6'h3F, "after the second frame");
+    for (int frame = 1; frame < 4; frame++) begin
+      run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, $sformatf("frame %0d under back-pressure", frame));
+      check_core_status(core_status_after(0, 0), 6'h3F, "after a frame under back-pressure");
+    end
   endtask
 
-  // Plain frame of the case, with the group timing checked
+  // Frame of the case with the group timing checked, then frames of it under back-pressure
   task automatic test_frame();
     power_on();
     load_script();
@@ -1083,6 +1086,12 @@ module wrp_tb;
     check_core_status(core_status_after(0, 0), 6'h3F, "after the frame");
     $display("frame: %0d groups timed, %0d extra cycles at row starts, %0d reads, longest outstanding %0d",
              groups_checked, row_start_extra, total_ar_count, longest_outstanding);
+    group_check = 0;
+    random_tready = 1;
+    axi_gaps = 1;
+    for (int frame = 1; frame < 7; frame++)
+      run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, $sformatf("frame %0d under back-pressure", frame));
+    check_core_status(core_status_after(0, 0), 6'h3F, "after the frames under back-pressure");
   endtask
 
   // Register read-back, mesh parts, unlisted addresses, access sizes, working set against active set
@@ -1290,7 +1299,7 @@ module wrp_tb;
               @(posedge hclk);
             ahb_before = ahb_resets;
             core_before = core_resets;
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < 4 && ahb_resets == ahb_before; k++)
               ahb_transfer(1, MESH_BASE + 14'(16 * word + 4 * k), 3'd2, mesh_value[4 * word + k], data, error);
           end while (ahb_resets != ahb_before || core_resets != core_before || error);
         end
@@ -1326,6 +1335,8 @@ module wrp_tb;
       open_frame(CFG_CASE, CFG_NONE, SWAP_NEVER);
       pulse_frame_start(case_eye);
       wait_core(10 + random_below(round == 0 ? 100 : config_beats[CFG_CASE] - 60));
+      $display("cycle %0d: core reset %0d, %0d cycles into the frame, %0d beats seen, %0d bursts open", cycle,
+               round, cycle - frame_start_cycle, beats_seen, bursts.size());
       fork
         core_reset(CORE_RESET_CYCLES);
         begin
@@ -1379,6 +1390,7 @@ module wrp_tb;
         begin
           wait_core(20 + random_below(config_beats[CFG_CASE] - 60));
           #(0.1 * random_below(25));
+          $display("cycle %0d: AHB reset %0d, %0d beats seen", cycle, round, beats_seen);
           ahb_reset_async(AHB_RESET_CYCLES);
         end
       join
@@ -1400,6 +1412,7 @@ module wrp_tb;
       open_frame(CFG_CASE, CFG_NONE, SWAP_NEVER);
       pulse_frame_start(case_eye);
       wait_core(10 + random_below(config_beats[CFG_CASE] - 60));
+      $display("cycle %0d: both resets %0d, %0d beats seen", cycle, round, beats_seen);
       fork
         core_reset(CORE_RESET_CYCLES);
         begin
