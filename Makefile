@@ -22,7 +22,7 @@ cases-check:
 	rm -rf build/cases
 	mkdir -p build/cases
 	WRP_CASES_DIR=$(CURDIR)/build/cases $(PYTHON) model/make_cases.py > build/cases/make_cases.log
-	for case in ref small origins negx gaze; do \
+	for case in ref small origins negx gaze wide; do \
 		diff -r -q tests/cases/$$case build/cases/$$case || { echo "tests/cases/$$case is stale"; exit 1; }; \
 	done
 
@@ -50,3 +50,14 @@ ci: model-check cases-check lint xcheck xcheck-selftest bench-signoff place floo
 # Every stage to GDS, then the whole sign-off run
 signoff: final xcheck
 	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES)
+
+# The stepper loop's worst paths at each corner, on the placed and final databases
+loop-place: $(FLOW_STAMPS)/place.done
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/loop_paths.tcl RUN_LOG_NAME_STEM=loop_place \
+		WRP_LOOP_STAGE=3_place WRP_LOOP_OUT=$(FLOW_BUILD)/loop_place.rpt > /dev/null
+	@grep -A8 "^max_delay/setup\|^min_delay/hold" $(FLOW_BUILD)/loop_place.rpt
+
+loop-final: $(FLOW_STAMPS)/final.done
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/loop_paths.tcl RUN_LOG_NAME_STEM=loop_final \
+		WRP_LOOP_STAGE=6_final WRP_LOOP_OUT=$(FLOW_BUILD)/loop_final.rpt > /dev/null
+	@grep -A8 "^max_delay/setup\|^min_delay/hold" $(FLOW_BUILD)/loop_final.rpt

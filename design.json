@@ -59,7 +59,7 @@
       "+test=frame +case=negx +seed=4",
       "+test=frame +case=gaze +seed=2",
       "+test=axi_error +case=small +seed=5",
-      "+test=overrun +case=small +seed=6",
+      "+test=overrun +case=wide +seed=6",
       "+test=resets +case=small +seed=7",
       "+test=first_cycle +case=small +seed=8",
       "+test=commit_core +case=small +seed=9",

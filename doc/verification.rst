@@ -141,12 +141,15 @@ Runs
      -
    * - ``+test=axi_error +case=small +seed=5``
      - SLVERR on one burst and DECERR on another. The frame completes bit-exact with the data as
-       received, ``CORE_STATUS.AXI_ERROR`` is set, and the next frame clears it.
+       received, ``CORE_STATUS.AXI_ERROR`` is set, and the next frame clears it. Then a frame with
+       SLVERR alone and one with DECERR alone, each of which must set the flag, each followed by a
+       clean frame that clears it.
      -
-   * - ``+test=overrun +case=small +seed=6``
+   * - ``+test=overrun +case=wide +seed=6``
      - Two frame starts during a frame, one with the other eye. They are ignored, the frame is
        bit-exact, nothing follows it, ``CORE_STATUS.OVERRUN`` is set with the frame's eye, and the
-       next frame clears it.
+       next frame clears it. The case is the widest frame (32 tiles on 16 mesh cells, with the
+       fovea and mid ring ending at the right edge), timed group by group.
      -
    * - ``+test=resets +case=small +seed=7``
      - A core reset alone, at the minimum length, three times in the fetch or the output of a
@@ -154,7 +157,10 @@ Runs
        commit. A long core reset during which ``CORE_STATUS``, a mesh read and a mesh part 3
        write get ERROR and write nothing, while ``STATUS.CORE_IN_RESET`` reads 1. An AHB reset
        alone, twice, in a frame and in AHB traffic: the frame completes, the working set is kept,
-       the commit is gone. A core reset after an AHB reset leaves no valid configuration and the
+       the commit is gone. A long AHB reset with a commit pending, twice, once from before the
+       frame start and once from the frame start on: the core gives up the copy and the whole frame
+       runs bit-exact in the old configuration, without a region swap, before the AHB side leaves
+       reset. A core reset after an AHB reset leaves no valid configuration and the
        frame start is dropped. Both resets together, twice, in mid-traffic, then a dropped frame
        start and a full frame after a new commit.
      - DR-05, DR-07, DR-08
@@ -168,7 +174,11 @@ Runs
    * - ``+test=commit_core +case=small +seed=9``
      - A core reset that the core first sees 0 to 35 cycles after the frame start, through the
        whole commit handshake. The aborted frame gives no beat and no ``sb_frame_done``, and the
-       next frame start applies the last commit with a region swap, bit-exact.
+       next frame start applies the last commit with a region swap, bit-exact. Each position is
+       run twice, with the next frame start a few cycles after the reset and in its first cycle.
+       Then 20 frame starts, with no valid configuration, that are dropped while a commit waits
+       for their copy, each followed by a second frame start 0 to 19 cycles after the commit's
+       address phase (see below).
      - DR-06
    * - ``+test=commit_ahb +case=small +seed=10``
      - An AHB reset asserted 0 to 35 cycles after the frame start (plus a random fraction of a
@@ -226,11 +236,33 @@ Outcomes in the commit sweeps
 
 After each point ``STATUS.PENDING`` must read as the outcome predicts.
 
+The dropped frame starts of the ``commit_core`` run test that the core waits for ``copy_ack`` to
+fall before it asks for the next copy. Both resets first leave no valid configuration and
+nothing pending. The bench gives a frame start, polls ``STATUS`` back to back until
+``COPY_BUSY`` reads 1 (at most 16 reads), and then commits, so the commit waits for the copy of
+a start that must be dropped. The second frame start follows the commit's address phase. A core
+that asked for a copy while it still saw the old ``copy_ack`` would finish that copy on the old
+grant and drop the second start as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Expected outcome
+   * - First frame start, with no valid configuration
+     - Dropped. No region swap, read or beat.
+   * - Second frame start while the core is busy with the first
+     - Ignored. ``CORE_STATUS.OVERRUN`` reads 1 and ``CONFIG_VALID`` 0, the commit stays pending
+       and the next frame start takes it.
+   * - Second frame start that the core takes
+     - The commit completed when ``copy_ack`` fell, before the AHB side can see the new request,
+       so the frame runs on it with ``sb_region_swap``.
+
 Results
 -------
 
 All twelve runs were made on the RTL of ``design.json`` with ``+period_ns=1.0``. Each time is
-the wall-clock time of the run alone on the build machine, and together they take 3.6 s. The
+the wall-clock time of the run alone on the build machine, and together they take 4.7 s. The
 workload run gives 35,050 cycles for the reference frame, 0.935 pixels per lane per cycle, against
 35,013 cycles (0.936) in the model's estimate. The longest AHB wait seen in any run is 7 ``hclk``
 cycles. In every frame with ``tready`` held high, each group took exactly the model's count, with
@@ -244,54 +276,53 @@ no extra cycle at any row start.
      - Seconds
    * - ``test=workload,case=ref``
      - pass, figure 0.9349
-     - 0.41
+     - 0.48
    * - ``test=backpressure,case=ref,seed=3``
      - pass
-     - 1.60
+     - 1.65
    * - ``test=registers,case=small,seed=3``
      - pass
-     - 0.10
+     - 0.11
    * - ``test=frame,case=origins,seed=1``
      - pass
-     - 0.16
+     - 0.33
    * - ``test=frame,case=negx,seed=4``
-     - fail, see below
-     - 0.04
+     - pass
+     - 0.20
    * - ``test=frame,case=gaze,seed=2``
      - pass
-     - 0.19
+     - 0.38
    * - ``test=axi_error,case=small,seed=5``
      - pass
-     - 0.05
-   * - ``test=overrun,case=small,seed=6``
+     - 0.10
+   * - ``test=overrun,case=wide,seed=6``
      - pass
-     - 0.05
+     - 0.08
    * - ``test=resets,case=small,seed=7``
      - pass
-     - 0.13
+     - 0.20
    * - ``test=first_cycle,case=small,seed=8``
      - pass
-     - 0.10
+     - 0.06
    * - ``test=commit_core,case=small,seed=9``
      - pass
-     - 0.22
+     - 0.56
    * - ``test=commit_ahb,case=small,seed=10``
      - pass
-     - 0.54
+     - 0.57
 
 The runs also pass with ``core_clk`` at 0.8, 1.3 and 2.0 ns. They pass as well when built with
-``--x-initial unique`` and started from three random initial states. The randomized runs pass
-with 30 further seeds each, and the back-pressure run on the reference case as well.
+``--x-initial unique`` and started from three random initial states. Every randomized run passes
+with 30 further seeds. In the dropped frame starts of the ``commit_core`` run, the second frame
+start is ignored at the first step for 21 of those seeds and at no step for the other 9, and the
+core takes it at every later step.
 
-Under back-pressure a tile is sometimes wrong from its first beat. In the ``negx`` run with seed
-4, the first frame under back-pressure has its tile 2 box complete at core cycle 4039, after
-tile 1 has ended at cycle 3915. Tile 2 does not start until cycle 4233, ten cycles after the
-following box has arrived, and its first beat (stream beat 256) differs in every lane. 6 of 20
-seeds fail the ``negx`` frame run in this way, 2 of 20 the ``gaze`` run, and none of 20 the
-``origins`` run. The fault needs random ``tready`` and random AXI timing together, and neither
-alone shows it. An earlier state of the RTL failed the same way on the reference case (5 of 40
-seeds), with a tile whose box had arrived while the tile before it was held by ``tready``.
-``+seed=4`` is kept in the ``negx`` run so that the fault stays visible until the RTL is fixed.
+An earlier state of the RTL lost a tile under back-pressure: a tile whose box had arrived while
+the tile before it was held by ``tready`` started late and was wrong from its first beat. With
+seed 4 the ``negx`` frame run showed it at stream beat 256 of its first frame under
+back-pressure, and 6 of 20 seeds failed that run. The fault no longer shows in any of the 30
+further seeds of the ``negx``, ``gaze``, ``origins`` and back-pressure runs. ``+seed=4`` stays
+in the ``negx`` run.
 
 Known misses
 ------------
@@ -301,7 +332,8 @@ Known misses
 * ``CORE_STATUS.BOX_OVERFLOW`` is expected set for the ``gaze`` case alone, from the case's
   description, and clear for every other case.
 * After a dropped frame start only ``CONFIG_VALID`` and ``FRAME_BUSY`` of ``CORE_STATUS`` are
-  checked, since the specification gives no value for the other bits then.
+  checked, since the specification gives no value for the other bits then. The one exception is
+  ``OVERRUN`` after a frame start that came while the core was busy with a dropped one.
 * The specification does not say what the mesh staging register holds after an AHB reset, so
   the bench writes whole mesh words again after any reset that cuts one.
 * A mesh word written with a new value while a frame reads it is not tested, because the
@@ -313,4 +345,8 @@ Known misses
   the gate-level runs of the sign-off command, and four-state behaviour after reset by the
   project's own Icarus run.
 * The scan chains are not exercised here.
-* ``STATUS.COPY_BUSY`` is checked only at rest, not while a copy runs.
+* ``STATUS.COPY_BUSY`` is checked at rest, and during a copy only in that it must read 1 at some
+  point of the copy of a dropped frame start.
+* No run writes a ``TILES_X`` or ``TILES_Y`` outside 1 to 32, since the specification gives no
+  outcome for such values. Logic that only such values reach, such as the carry into bit 5 of
+  the scheduler's tile column, is not exercised.

@@ -128,3 +128,16 @@ def gaze_case():
         eyes=(EyeConfig(0, 2, EYE0_BASES, (1, 2, 4, 4), (0, 1, 4, 4)),
               EyeConfig(64, 8, EYE1_BASES, REFERENCE_FOVEA, REFERENCE_MID)))
     return Case("gaze", 0, config, mesh, used, "gaze at the bottom right, plane fallback, edges and cuts")
+
+
+def wide_case():
+    # The widest frame, 32 x 1 tiles on 16 mesh cells of one plain affine map, with the fovea
+    # and mid ring ending at the frame's right edge.
+    cells = [hand_cell(12.3 + 48.5 * k, 150.2 + 2.1 * k, ux=0.76, vx=0.03, uy=0.02, vy=0.95) for k in range(16)]
+    mesh = empty_mesh()
+    used = place_cells(mesh, 96, cells)
+    config = FrameConfig(
+        tiles_x=32, tiles_y=1, plane_sizes=PLANE_SIZES, strides=STRIDES,
+        eyes=(EyeConfig(0, 8, EYE0_BASES, REFERENCE_FOVEA, REFERENCE_MID),
+              EyeConfig(96, 16, EYE1_BASES, (24, 0, 32, 1), (8, 0, 32, 1))))
+    return Case("wide", 1, config, mesh, used, "the widest frame, 32 tiles on 16 cells, eye 1")

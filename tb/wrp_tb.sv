@@ -892,9 +892,14 @@ module wrp_tb;
     return -1;
   endfunction
 
-  task automatic commit_config(input int configuration);
+  // The two configurations differ only in FRAME and AXI
+  task automatic write_config(input int configuration);
     ahb_write(REG_FRAME, {18'd0, 6'(config_tiles_y[configuration]), 2'b00, 6'(config_tiles_x[configuration])});
     ahb_write(REG_AXI, {25'd0, config_axi[configuration]});
+  endtask
+
+  task automatic commit_config(input int configuration);
+    write_config(configuration);
     ahb_write(REG_CTRL, 32'd1);
   endtask
 
@@ -1215,6 +1220,8 @@ module wrp_tb;
 
   // SLVERR and DECERR beats are used as received and flag AXI_ERROR until the next frame
   task automatic test_axi_error();
+    int errors_before;
+
     power_on();
     load_script();
     error_burst_slave = 1 + random_below(8);
@@ -1228,6 +1235,23 @@ module wrp_tb;
     error_burst_decode = -1;
     run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, "frame after the errors");
     check_core_status(core_status_after(0, 0), 6'h3F, "after a clean frame");
+
+    // Each response code alone must set the flag
+    for (int code = 0; code < 2; code++) begin
+      errors_before = error_beats_sent;
+      if (code == 0)
+        error_burst_slave = random_below(16);
+      else
+        error_burst_decode = random_below(16);
+      run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, code == 0 ? "frame with SLVERR alone" : "frame with DECERR alone");
+      if (error_beats_sent == errors_before)
+        fail($sformatf("the frame issued %0d bursts, too few to inject an error", frame_ar_count));
+      check_core_status(core_status_after(1, 0), 6'h3F, code == 0 ? "after SLVERR alone" : "after DECERR alone");
+      error_burst_slave = -1;
+      error_burst_decode = -1;
+      run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, "clean frame");
+      check_core_status(core_status_after(0, 0), 6'h3F, "after a clean frame");
+    end
     $display("axi_error: %0d beats with SLVERR or DECERR", error_beats_sent);
   endtask
 
@@ -1399,6 +1423,37 @@ module wrp_tb;
       run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, "frame after an AHB reset");
     end
 
+    // Long AHB reset around a frame start: the core gives up the copy and runs the whole frame
+    // on its active configuration before the AHB side leaves reset
+    for (int round = 0; round < 2; round++) begin
+      commit_config(CFG_CROP);
+      check_status(STATUS_PENDING, 1, "before a long AHB reset");
+      open_frame(CFG_CASE, CFG_CROP, SWAP_NEVER);
+      if (round == 0) begin
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        ahb_hresetn = 1'b0;
+        wait_core(20 + random_below(40));
+        $display("cycle %0d: frame start in a long AHB reset", cycle);
+        pulse_frame_start(case_eye);
+      end else begin
+        // Asserted before the AHB side's first edge after the start, so it cannot have granted the copy
+        pulse_frame_start(case_eye);
+        $display("cycle %0d: long AHB reset with the frame start", cycle);
+        ahb_hresetn = 1'b0;
+      end
+      wait_frame($sformatf("frame %0d in a long AHB reset", round));
+      if (ahb_hresetn)
+        fail("AHB reset released before the frame ended");
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      ahb_hresetn = 1'b1;
+      check_status(STATUS_PENDING, 0, "after a long AHB reset");
+      write_config(CFG_CASE);
+      check_config_registers("working set after a long AHB reset");
+      run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, "frame after a long AHB reset");
+    end
+
     // After an AHB reset nothing was committed, so a core reset leaves no valid configuration
     core_reset(CORE_RESET_CYCLES);
     wait_core(2);
@@ -1535,16 +1590,27 @@ module wrp_tb;
 
   // Core reset in each cycle of the commit handshake: the next frame takes the last commit whole
   localparam int SWEEP_CYCLES = 36;
+  localparam int DROP_STEPS = 20;
 
   task automatic test_commit_core();
     int active;
     int fresh;
+    int delay;
+    bit first_cycle;
+    logic [31:0] data;
+    bit error;
+    int polls;
+    int ignored;
+    int first_taken;
+    logic [5:0] ignored_status;
 
     power_on();
     load_script();
     run_frame(CFG_NONE, CFG_CASE, SWAP_MUST, "first frame");
     active = CFG_CASE;
-    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+    for (int step = 0; step < 2 * SWEEP_CYCLES; step++) begin
+      delay = step / 2;
+      first_cycle = step % 2 == 1;
       fresh = active == CFG_CASE ? CFG_CROP : CFG_CASE;
       commit_config(fresh);
       check_status(STATUS_PENDING, 1, "after the commit");
@@ -1574,14 +1640,92 @@ module wrp_tb;
       if (frame_complete)
         fail($sformatf("core reset %0d cycles after the frame start: the frame completed", delay));
 
-      wait_core(random_below(4));
-      run_frame(CFG_NONE, fresh, SWAP_MUST, $sformatf("frame after a core reset %0d cycles into the handshake",
-                                                       delay));
+      if (first_cycle) begin
+        // Frame start in the first cycle after the reset
+        $display("cycle %0d: frame start in the first cycle after a core reset %0d cycles into the handshake",
+                 cycle, delay);
+        open_frame(CFG_NONE, fresh, SWAP_MUST);
+        sb_frame_start = 1'b1;
+        sb_eye = case_eye;
+        @(posedge core_clk);
+        frame_start_cycle = cycle;
+        #(DRIVE_DELAY);
+        sb_frame_start = 1'b0;
+        sb_eye = random32() % 2 == 0;
+        wait_frame("frame started in the first cycle after the core reset");
+      end else begin
+        wait_core(random_below(4));
+        run_frame(CFG_NONE, fresh, SWAP_MUST, $sformatf("frame after a core reset %0d cycles into the handshake",
+                                                         delay));
+      end
       check_status(STATUS_PENDING, 0, "after the frame");
       active = fresh;
     end
     check_core_status(core_status_after(0, 0), 6'h3F, "after the sweep");
-    $display("commit_core: %0d reset positions", SWEEP_CYCLES);
+    $display("commit_core: %0d reset positions, each with a later and a first-cycle frame start", SWEEP_CYCLES);
+
+    // Frame start soon after a dropped one, with a commit that waited for the dropped start's copy.
+    // A start that comes while the core is still busy is ignored and sets OVERRUN. A start that the
+    // core takes must wait until copy_ack has fallen, and by then the commit is pending, so the frame
+    // runs on it.
+    ignored = 0;
+    first_taken = -1;
+    ignored_status = '0;
+    ignored_status[CORE_OVERRUN] = 1'b1;
+    for (delay = 0; delay < DROP_STEPS; delay++) begin
+      fresh = active == CFG_CASE ? CFG_CROP : CFG_CASE;
+      ahb_reset_aligned();
+      core_reset(CORE_RESET_CYCLES);
+      wait_core(4);
+      write_config(fresh);
+      check_status(STATUS_PENDING, 0, "before a frame start with no valid configuration");
+      fork
+        begin
+          // COPY_BUSY polled back to back, then the commit, which waits for the copy to end
+          repeat (1 + random_below(5)) @(posedge hclk);
+          pulse_frame_start(case_eye);
+          @(posedge hclk);
+          data = '0;
+          for (polls = 0; polls < 16 && !data[STATUS_COPY_BUSY]; polls++) begin
+            ahb_transfer_now(0, REG_STATUS, 3'd2, '0, data, error);
+            if (error)
+              fail("STATUS read got ERROR");
+          end
+          if (!data[STATUS_COPY_BUSY])
+            fail("STATUS.COPY_BUSY never read 1 during the copy of a frame start");
+          ahb_transfer_now(1, REG_CTRL, 3'd2, 32'd1, data, error);
+          if (error)
+            fail("commit during a copy got ERROR");
+        end
+        begin
+          // The second start comes delay core cycles after the commit's address phase
+          do
+            @(posedge hclk);
+          while (!(ahb_hsel && ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == REG_CTRL));
+          repeat (delay) @(posedge core_clk);
+          open_frame(CFG_NONE, fresh, SWAP_MUST);
+          pulse_frame_start(case_eye);
+        end
+      join
+      wait_core(300);
+      if (swap_count != 0 || frame_ar_count != 0 || beats_seen != 0 || frame_complete) begin
+        if (first_taken < 0)
+          first_taken = delay;
+        wait_frame($sformatf("frame started %0d cycles after a commit that waited for a dropped start", delay));
+        check_status(STATUS_PENDING, 0, "after a frame took the waiting commit");
+      end else begin
+        ignored++;
+        $display("cycle %0d: frame start %0d cycles after the commit ignored", cycle, delay);
+        check_core_status(ignored_status, 6'b101001, "after a frame start during the copy of a dropped one");
+        frame_open = 0;
+        swap_window = 0;
+        check_status(STATUS_PENDING, 1, "after a frame start during the copy of a dropped one");
+        run_frame(CFG_NONE, fresh, SWAP_MUST, "frame on the waiting commit");
+      end
+      active = fresh;
+    end
+    $display("commit_core: %0d of %0d frame starts after a dropped one ignored, first taken at step %0d", ignored,
+             DROP_STEPS, first_taken);
   endtask
 
   // AHB reset in each cycle of the commit handshake, and commits racing the frame start
