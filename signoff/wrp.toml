@@ -33,3 +33,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# In functional mode the scan ports carry no traffic (scan_en is 0), but scan_out still
+# shows the last flop of each chain; they get the sideband's budget there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

@@ -1,0 +1,136 @@
+# Physical flow of wrp: the ORFS stages with our hooks, rerun by content.
+# Included from the top Makefile, so every path counts from the checkout.
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+FLOW_PYTHON ?= python3
+
+FLOW_BUILD   := $(CURDIR)/build/flow
+FLOW_STAMPS  := $(FLOW_BUILD)/stamps
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/wrp/base
+FLOW_LOGS    := $(FLOW_BUILD)/logs/asap7/wrp/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/wrp/base
+
+# RTL from design.json, unless given on the command line
+FLOW_RTL ?= $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The platform sets its own DONT_USE_CELLS, so ours goes on ORFS's command line.
+# Flops stay LVT. Synthesis must not map to DFFHQx4 (it has no scan twin) nor
+# to scan flops, which the floorplan hook swaps in; later stages may size them.
+# ICG* only keeps synthesis from inferring gates: the RTL's own ICGs stay.
+FLOW_DONT_USE_KIT   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
+	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE_KIT) SDF*
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) WRP_ROOT=$(CURDIR) \
+	NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(abspath $(FLOW_RTL))"
+
+FLOW_SDC := constraints/wrp_func.sdc flow/wrp_flow.sdc /opt/signoff/sdc.tcl
+
+# Stage inputs: each stage's key also holds the key of the stage before it.
+FLOW_INPUTS_synth     := $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/stages/synth.mk
+FLOW_INPUTS_floorplan := flow/stages/floorplan.mk flow/tcl/setup.tcl flow/tcl/scan_swap.tcl \
+	flow/tcl/sdc_refresh.tcl flow/tcl/macros.tcl flow/tcl/pdn.tcl
+FLOW_INPUTS_place     := flow/stages/place.mk flow/tcl/place.tcl flow/tcl/pins.tcl flow/tcl/scan_stitch.tcl
+FLOW_INPUTS_cts       := flow/stages/cts.mk flow/tcl/cts_pre.tcl flow/tcl/cts_post.tcl \
+	flow/tcl/repair.tcl
+FLOW_INPUTS_route     :=
+FLOW_INPUTS_final     := flow/stages/final.mk flow/tcl/final_rc.tcl
+
+FLOW_SETTINGS_synth := $(FLOW_DONT_USE_SYNTH) $(FLOW_RTL)
+FLOW_SETTINGS_rest  := $(FLOW_DONT_USE_KIT)
+
+# A key file is rewritten only when its content changes, so make's date test
+# on it follows content. $(1) stage, $(2) stage before, $(3) settings
+define flow-key
+$(FLOW_STAMPS)/$(1).key: $(if $(2),$(FLOW_STAMPS)/$(2).key) flow-force
+	@mkdir -p $(FLOW_STAMPS)
+	@{ $(if $(2),cat $(FLOW_STAMPS)/$(2).key;) echo '$(3)'; sha256sum /dev/null $(FLOW_INPUTS_$(1)); } \
+		| sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow-key,synth,,$(FLOW_SETTINGS_synth)))
+$(eval $(call flow-key,floorplan,synth,$(FLOW_SETTINGS_rest)))
+$(eval $(call flow-key,place,floorplan,$(FLOW_SETTINGS_rest)))
+$(eval $(call flow-key,cts,place,$(FLOW_SETTINGS_rest)))
+$(eval $(call flow-key,route,cts,$(FLOW_SETTINGS_rest)))
+$(eval $(call flow-key,final,route,$(FLOW_SETTINGS_rest)))
+
+# A stage whose database is gone runs again.
+$(if $(wildcard $(FLOW_RESULTS)/1_synth.odb),,$(shell rm -f $(FLOW_STAMPS)/synth.done))
+$(if $(wildcard $(FLOW_RESULTS)/2_floorplan.odb),,$(shell rm -f $(FLOW_STAMPS)/floorplan.done))
+$(if $(wildcard $(FLOW_RESULTS)/3_place.odb),,$(shell rm -f $(FLOW_STAMPS)/place.done))
+$(if $(wildcard $(FLOW_RESULTS)/4_cts.odb),,$(shell rm -f $(FLOW_STAMPS)/cts.done))
+$(if $(wildcard $(FLOW_RESULTS)/5_route.odb),,$(shell rm -f $(FLOW_STAMPS)/route.done))
+$(if $(wildcard $(FLOW_RESULTS)/6_final.odb),,$(shell rm -f $(FLOW_STAMPS)/final.done))
+
+# Stages
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
+	rm -f $(FLOW_RESULTS)/clock_period.txt
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_SYNTH)" \
+		do-yosys-canonicalize do-yosys do-1_synth
+	$(FLOW_PYTHON) flow/synth_cells.py $(FLOW_REPORTS)/synth_stat.txt > $(FLOW_BUILD)/synth_cells.txt
+	@cat $(FLOW_BUILD)/synth_cells.txt
+	cp $< $@
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.key $(FLOW_STAMPS)/synth.done
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-2_1_floorplan
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" run \
+		RUN_SCRIPT=$(CURDIR)/flow/tcl/sdc_refresh.tcl RUN_LOG_NAME_STEM=2_1_sdc_refresh
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+		do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	cp $< $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.key $(FLOW_STAMPS)/floorplan.done
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-place
+	cp $< $@
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.key $(FLOW_STAMPS)/place.done
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-cts
+	cp $< $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/cts.done
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-route
+	cp $< $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-finish
+	cp $< $@
+
+.PHONY: synth floorplan place cts route final flow-force flow-image floorplan-check floorplan-check-bad flow-clean
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
+
+# Placed layout picture
+flow-image: runs/wrp_placed.png
+runs/wrp_placed.png: $(FLOW_STAMPS)/place.done flow/tcl/image.tcl
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$(CURDIR)/$@ FLOW_ODB=$(FLOW_RESULTS)/3_place.odb \
+		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/tcl/image.tcl \
+		> $(FLOW_LOGS)/image.log 2>&1 || { tail -20 $(FLOW_LOGS)/image.log; exit 1; }
+
+# Floorplan and scan targets on the placed design, and the same check on a
+# damaged copy in memory, which must fail
+FLOW_CHECK = WRP_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb WRP_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+	openroad -no_init -no_splash -exit -threads $(FLOW_CORES) tests/checks/floorplan_check.tcl
+
+floorplan-check: $(FLOW_STAMPS)/place.done
+	WRP_FLOW_CONFIG=flow/config.mk $(FLOW_CHECK) > $(FLOW_LOGS)/floorplan_check.log 2>&1; \
+		status=$$?; grep -E '^(ok|FAIL|note|FLOORPLAN)' $(FLOW_LOGS)/floorplan_check.log; exit $$status
+
+floorplan-check-bad: $(FLOW_STAMPS)/place.done
+	WRP_FLOW_CONFIG=tests/cases/floorplan_bad/config.mk WRP_CHECK_EDIT=tests/cases/floorplan_bad/edit.tcl \
+		$(FLOW_CHECK) > $(FLOW_LOGS)/floorplan_check_bad.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|FLOORPLAN)' $(FLOW_LOGS)/floorplan_check_bad.log; \
+		test $$status -ne 0 && grep -q '^FLOORPLAN CHECK FAILED' $(FLOW_LOGS)/floorplan_check_bad.log
+
+flow-force: ;
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_STAMPS)

@@ -1,0 +1,3 @@
+# Final
+export PRE_FINAL_REPORT_TCL = $(WRP_TCL)/final_rc.tcl
+export GDS_ALLOW_EMPTY      = fake.*
