@@ -1,0 +1,31 @@
+Clock tree and global route trial
+=================================
+
+The placed database was taken through the clock tree and into global routing in a separate
+build folder, to see every class of problem ahead of the first full pass. This run did not
+finish and decided the next work.
+
+The tree was built with the macro clock pins held off and hung on register-tree leaves
+afterwards. Timing repair after the tree could not close hold at the tile-buffer write inputs:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4291 endpoints with hold violations.
+   0 |       0 |       0 |            0 |    +0.0% | -192.929 | -59926.762 | gen_bank[2].u_bank.u_ram/wdata_in[41]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1357 hold buffers.
+   worst slack max -88.64
+   worst slack min -134.93
+
+The banks need 50 ps of hold (55 ps with the typical-only derate), and their clock pins were
+hung on leaves whose arrival is later than the fill's gated write registers. An earlier trial
+on the first placement had reached -1.3 ps of setup and +8.3 ps of hold after the same repair,
+so the leaf choice, not the tree itself, is the cause. The fix to try is to hang each bank's
+clock pin on the leaf that clocks the fill's write registers, or to tap the tree ahead of the
+leaves so the macros see the mean register arrival.
+
+Global routing then ran 88 extra iterations without removing overflow and was stopped. It
+took the non-default rule off three clock nets of the configuration registers to save room, so the
+south-west corner, where the hclk region packs the working set and snapshot registers, is one
+place short of tracks. The congestion map was not read in this
+session. Detailed routing, fill, GDS and the full sign-off run were not reached.

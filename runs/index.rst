@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow on the full design (level ``wrp``, four lanes, nine macros).
+Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% OCV and the
+specification's uncertainty, from the flow's own reports (placement: estimated parasitics,
+ideal clocks). Hold is the fast-corner figure where one was taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first placement
+     - 87328cc RTL, flow then uncommitted
+     - placement
+     - -14.9
+     - -40
+     - not taken
+     - not taken
+     - not run
+     - 8,910 synthesized
+     - :doc:`place_first`
+   * - placement with the hclk region
+     - 87328cc RTL, flow then uncommitted
+     - placement
+     - -80.1
+     - -2,508
+     - not taken
+     - not taken
+     - not run
+     - 9,033 synthesized
+     - :doc:`place_first`
+   * - placement, pins and region reworked
+     - see the README
+     - placement
+     - +17.7
+     - 0
+     - +15.3 (loop, FF)
+     - not taken
+     - not run
+     - 9,033 synthesized
+     - :doc:`place_first`
+   * - clock tree and global route trial
+     - placement above
+     - clock tree; global route stopped
+     - -88.6 after tree repair
+     - not recorded
+     - -134.9 (macro inputs)
+     - global route not converged after 88 extra iterations
+     - not run
+     - 9,033 synthesized
+     - :doc:`cts_trial`
