@@ -334,7 +334,6 @@ module wrp (
         .bd_half          (bd_half),
         .bd_yr            (bd_yr),
         .bd_xoff          (bd_xoff),
-        .bd_beats         (),
         .bd_wlim          (bd_wlim),
         .bd_box_last      (bd_box_last),
         .m_axi_arvalid    (m_axi_arvalid),

@@ -68,7 +68,6 @@ module wrp_tile_sched (
     output reg           bd_half,
     output reg  [4:0]    bd_yr,
     output reg  [6:0]    bd_xoff,
-    output wire [2:0]    bd_beats,
     output reg  [4:0]    bd_wlim,
     output reg           bd_box_last,
 
@@ -1153,6 +1152,5 @@ module wrp_tile_sched (
     assign m_axi_arcache = cfg_arcache;
     assign m_axi_arprot = cfg_arprot;
     assign bd_push = m_axi_arvalid & m_axi_arready;
-    assign bd_beats = ar_len + 3'd1;
 
 endmodule
