@@ -22,14 +22,14 @@ verification plan.
      - high
      - The box origin is the footprints' least column of either parity. An odd origin carries
        one pixel from beat to beat.
-     - bench run ``origins`` (every origin mod 8, 40-wide boxes)
+     - bench run ``frame`` with case ``origins`` (every origin mod 8, 40-wide boxes)
    * - DR-02
      - With an x difference of -1.2, re-anchoring on the first lane that missed takes three
        cycles where the anchor rule takes two.
      - low
      - One anchor rule in every cycle, on the last unserved lane when the x direction is
        negative.
-     - bench run ``negx`` (cycles per group against the model)
+     - bench run ``frame`` with case ``negx`` (cycles per group against the model)
    * - DR-03
      - Lens shear grows with r^2, so a 10% second-cycle rate measured in the fovea
        overstates throughput.
@@ -42,7 +42,7 @@ verification plan.
        holds the slave in reset.
      - high
      - Both resets are released synchronously by the SoC and used directly.
-     - bench run ``first_access``
+     - bench run ``first_cycle``
    * - DR-05
      - After a core reset, bursts still in the NoC would hand their beats to the next frame.
      - high
@@ -53,20 +53,20 @@ verification plan.
      - high
      - The configuration and snapshot have no reset. The copy is granted through a four-phase
        handshake, so a commit takes effect whole or is cancelled.
-     - bench run ``handshake`` (resets in every cycle of the handshake)
+     - bench runs ``commit_core`` and ``commit_ahb`` (resets in every cycle of the handshake)
    * - DR-07
      - Stalling writes until a frame start, or a mesh access during a core reset, holds the
        bus without bound.
      - medium
      - Only a commit during a copy waits, at most 12 cycles. Accesses that need the core get
        ERROR while it is in reset.
-     - assertion on the longest AHB wait in every run, bench run ``ahb_errors``
+     - assertion on the longest AHB wait in every run, bench run ``resets``
    * - DR-08
      - FIFO pointers behind a gate that is closed during reset keep random values.
      - medium
      - No register with a reset sits behind a clock gate, so pointers and control state see
        every reset cycle.
-     - bench run ``resets`` from random start states, four-state Icarus run
+     - bench run ``resets``, four-state Icarus run, and the sign-off gate-level runs from random starts (not yet run)
    * - DR-09
      - A 32-bit write to the 128-bit mesh word without a write mask clears the other 96 bits.
      - high
@@ -77,7 +77,7 @@ verification plan.
        over the previous row pair's last words.
      - medium
      - Only word columns 0 to (bw - 1)/2 are written.
-     - bench run ``origins``
+     - bench run ``frame`` with case ``origins``
    * - DR-11
      - M8 only parallels the rails, so six of eight bank channels had no strap.
      - medium
@@ -89,28 +89,28 @@ verification plan.
      - high
      - Each tile takes the finest plane from its region's downwards whose whole box fits
        40 x 24. A box that fits nowhere is cut and flagged.
-     - bench run ``gaze``
+     - bench run ``frame`` with case ``gaze``
    * - DR-13
      - After a commit the other shadow bank holds stale or never-written values, so a driver
        that rewrites only the region tables sends garbage.
      - high
      - One working set that keeps its values, and a pending snapshot copied from it whole at
        each commit.
-     - bench run ``registers`` (second commit after rewriting only the region table)
+     - bench run ``registers`` (a commit after rewriting only ``FRAME`` and ``AXI``)
    * - DR-14
      - A replacing commit can change the bank that the core is capturing, since the AHB side
        learns of the copy only after its synchronizer.
      - high
      - The AHB side grants the copy and holds the snapshot until the core releases it. A commit
        during the grant waits.
-     - bench run ``handshake``
+     - bench runs ``commit_ahb`` and ``commit_core``
    * - DR-15
      - At v = 399.5 the footprint needs row 400, outside the clipped box, and a tile wholly
        beyond the plane gets an empty box and hangs the frame.
      - high
      - Footprints are clamped to the box (edge replication), and a box holds at least one
        pixel.
-     - bench run ``gaze``
+     - bench run ``frame`` with case ``gaze``
    * - DR-16
      - Reset opens every gate in the AHB domain, so unreset storage loads bus data, and the
        asynchronous reset edge can clip a gated clock.

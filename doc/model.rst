@@ -54,32 +54,10 @@ x = X + 0.5 - 256 and y = Y + 0.5 - 128, and the lens value u, v is taken direct
 pixels to ``U0 + i*UX + j*UY + C(i)*UXX + C(j)*UYY + i*j*UXY``, and v likewise, and the fitted
 values are rounded to their field units.
 
-The first difference ``UX`` is a signed 24-bit field in units of 2^-22, so it holds at most
-2 - 2^-22. The reference lens needs about 2.05 at the left edge of the frame, where the
-difference is measured from the cell origin. In the three cells where the fit asks for more,
-the model holds ``UX`` at the field limit and fits the other fields again. The largest fit
-errors are as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cells
-     - Largest error in u
-     - Largest error in v
-   * - (0, 0), ``UX`` held
-     - 0.654 px
-     - 0.049 px
-   * - (0, 1), ``UX`` held
-     - 0.199 px
-     - 0.049 px
-   * - (0, 7), ``UX`` held
-     - 0.212 px
-     - 0.049 px
-   * - the other 61 cells
-     - 0.072 px
-     - 0.049 px
-
-Every other field stays inside its range, the closest being ``VY`` at 81% and ``UXX`` at 73%.
+Every field fits its range with the reference lens. The largest fit error over the 64 cells is
+0.072 px in u and 0.049 px in v. The fullest fields are ``VXY`` at 98%, ``UXX`` at 73% and
+``UX`` at 51% of their ranges. An earlier layout with 24-bit first differences could not hold
+the 2.05 that the lens needs at the frame's left edge, which is why they are 25 bits wide.
 The mesh words define the warp, so the fit error changes the picture but neither the
 bit-exact results nor the throughput figure by a measurable amount.
 
