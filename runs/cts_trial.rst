@@ -29,3 +29,22 @@ took the non-default rule off three clock nets of the configuration registers to
 south-west corner, where the hclk region packs the working set and snapshot registers, is one
 place short of tracks. The congestion map was not read in this
 session. Detailed routing, fill, GDS and the full sign-off run were not reached.
+
+Second trial
+------------
+
+Reading the worst hold path at the fast corner showed the cause. The bank's ``wclk`` came
+187.6 ps after its leaf buffer, because the chosen leaf net's flops lay near the bank but its
+buffer did not:
+
+.. code-block:: text
+
+   32.8  285.7 ^ clkbuf_leaf_72_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+  187.6  473.3 ^ gen_bank[2].u_bank.u_ram/wclk (fakeregfile_128x64)
+
+``flow/tcl/cts_post.tcl`` now picks the leaf net whose buffer stands nearest to each macro clock
+pin. On the placement of 03:12 (RTL of 01984d9) the tree and its repair then ended at a setup
+WNS of -45.1 ps and a hold WNS of +8.4 ps, but hold repair needed 7,147 buffers for 4,470
+endpoints, which is far more than the macros' 713 input pins. The rest are most likely scan
+paths between flops on differently gated branches, since the flow's SDC leaves ``scan_en``
+free. This run stopped after the tree, and global routing was not tried on it.

@@ -40,7 +40,7 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - 9,033 synthesized
      - :doc:`place_first`
    * - placement, pins and region reworked
-     - see the README
+     - 87328cc RTL, flow then uncommitted
      - placement
      - +17.7
      - 0
@@ -48,6 +48,16 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - not taken
      - not run
      - 9,033 synthesized
+     - :doc:`place_first`
+   * - CI flow run from a clean clone
+     - 01984d9
+     - placement
+     - -13.9
+     - -23.1
+     - +15.3 (loop, FF)
+     - 0 in a global route trial on the placed database
+     - not run
+     - 8,884 synthesized
      - :doc:`place_first`
    * - clock tree and global route trial
      - placement above
@@ -58,4 +68,14 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - global route not converged after 88 extra iterations
      - not run
      - 9,033 synthesized
+     - :doc:`cts_trial`
+   * - clock tree, leaf chosen by buffer position
+     - 01984d9 placement
+     - clock tree
+     - -45.1 after tree repair
+     - not recorded
+     - +8.4 after 7,147 hold buffers
+     - not taken
+     - not run
+     - 8,884 synthesized
      - :doc:`cts_trial`

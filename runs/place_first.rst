@@ -29,9 +29,18 @@ reworked the third placement met timing:
 
 Three slew violations of at most 2.4 ps remained on the scan enable net of the AHB registers.
 
+The CI run of commit 01984d9 from a clean clone (a dropped unused scheduler output, otherwise
+the same RTL) synthesized 70,734 cells (8,884 um2, 9,313 flops, 16.8% SLVT) and placed them
+at 55.0% starting utilization with a worst slack of -13.9 ps and a TNS of -23.1 ps. The worst
+path runs from ``u_stepper.coord_group`` to ``u_stepper.coord_u[34]``, where the advance
+select fans out through a buffer tree to every coordinate register. A global route trial on
+that placed database gave no overflow and 27% usage (M2 49%, M3 42%). The floorplan check
+passed every item: 16 chains (14 in core_clk, 2 in hclk) hold all 9,313 scan flops, and the
+damaged copy failed with 10 faults.
+
 The stepper loop, from the current group's registers through the anchor pick and fit check to
-every stepper register that the hold select reaches (``make loop-place``, placed database,
-ideal clocks):
+every stepper register that the hold select reaches (``make loop-place``, ideal clocks), on
+the third placement and on the CI placement of 01984d9:
 
 .. list-table::
    :header-rows: 1
@@ -40,13 +49,21 @@ ideal clocks):
      - Setup slack (ps)
      - Worst setup endpoint
      - Hold slack (ps)
-   * - SS
+   * - SS, third placement
      - +207.4
      - ``u_stepper.cur_box_ok``
      - +40.7
-   * - FF
+   * - FF, third placement
      - +573.0
      - ``u_stepper.row_op[2]``
+     - +15.3
+   * - SS, 01984d9
+     - +76.2
+     - ``u_stepper.row_loaded``
+     - +40.7
+   * - FF, 01984d9
+     - +503.8
+     - ``u_stepper.row_loaded``
      - +15.3
 
 The hold figures are on the scan inputs of the loop registers, before the clock tree and hold

@@ -4,8 +4,10 @@ source $::env(WRP_TCL)/setup.tcl
 source $::env(WRP_TCL)/repair.tcl
 
 # Macro clock pins onto the register tree
-# Each pin joins the clock net of the nearest flop that its own clock reaches
-# without a clock gate.
+# Each pin joins the leaf net, reached by its own clock without a clock gate,
+# whose leaf buffer stands nearest to the pin. Choosing by the nearest flop
+# instead put up to 190 ps of wire between a leaf and a bank's clock pin, which
+# left hold at the bank inputs unrepairable.
 set block [ord::get_db_block]
 set leaves {}
 set seen {}
@@ -20,7 +22,16 @@ foreach inst [$block getInsts] {
     }
     dict set seen [$net getName] 1
     if {![wrp_clock_gated $clock_pin]} {
-        lassign [$clock_pin getAvgXY] found x y
+        set driver ""
+        foreach net_pin [$net getITerms] {
+            if {[$net_pin isOutputSignal]} {
+                set driver $net_pin
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
         lappend leaves [list $net [wrp_clock_port $clock_pin] $x $y]
     }
 }

@@ -14,7 +14,7 @@ more SRAM holds the mesh.
 ## Status
 
 The design is **not signed off**. The RTL, bench, model and constraints are complete, and the
-full design is placed at 1.0 GHz. The clock tree has been tried once and routing has not
+full design is placed at 1.0 GHz. The clock tree has been tried twice and routing has not
 converged, so no full `signoff` run has been made. Every open sign-off item is in
 `signoff/pending`. The RTL is not frozen yet.
 
@@ -25,12 +25,12 @@ converged, so no full `signoff` run has been made. Every open sign-off item is i
 | coverage | 90% of lines and branches | passed | `signoff run --only coverage`, commit 87328cc |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor reachable only outside the register's range) | `signoff run --only mutants`, commit 0c085c0 |
 | no unknown control output after reset | none | none (Icarus, four-state) | `make xcheck`, commit 33442b8 |
-| placed cells | about 50,000 (ceiling 100,000) | 72,140 synthesized, 70,625 placed | flow synthesis and placement, runs/place_first.rst |
-| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.49), core 184.95 x 123.12 um, 55.7% | placed database, runs/place_first.rst |
-| SLVT share | at most 35% of cells | 15.5% at synthesis | flow synthesis |
-| setup at SS, placed | WNS no worse than -50 ps | +17.7 ps | flow placement, runs/place_first.rst |
-| stepper loop, placed | one 1.0 ns cycle | +207.4 ps at SS, +573.0 ps at FF | `make loop-place`, runs/place_first.rst |
-| setup and hold after the tree | met at SS and FF | -88.6 ps setup, -134.9 ps hold | trial, runs/cts_trial.rst |
+| placed cells | about 50,000 (ceiling 100,000) | 70,734 synthesized (71,057 at the first synthesis), 69,810 placed plus taps | CI flow run, commit 01984d9 |
+| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.49), core 184.95 x 123.12 um, 56.0% at the first synthesis, 55.0% now | floorplan check in CI, commit 01984d9 |
+| SLVT share | at most 35% of cells | 16.8% at synthesis | CI flow run, commit 01984d9 |
+| setup at SS, placed | WNS no worse than -50 ps | WNS -13.9 ps, TNS -23.1 ps | CI flow run, commit 01984d9 |
+| stepper loop, placed | one 1.0 ns cycle | +76.2 ps at SS, +503.8 ps at FF (setup); hold +40.7 and +15.3 ps | `make loop-place` on the CI placement, commit 01984d9 |
+| setup and hold after the tree | met at SS and FF | -45.1 ps setup, +8.4 ps hold after 7,147 hold buffers (second trial) | runs/cts_trial.rst |
 | routing, DRC, LVS, IR drop, power | clean, 2% drop | not reached | |
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
