@@ -45,6 +45,7 @@ buffer did not:
 ``flow/tcl/cts_post.tcl`` now picks the leaf net whose buffer stands nearest to each macro clock
 pin. On the placement of 03:12 (RTL of 01984d9) the tree and its repair then ended at a setup
 WNS of -45.1 ps and a hold WNS of +8.4 ps, but hold repair needed 7,147 buffers for 4,470
-endpoints, which is far more than the macros' 713 input pins. The rest are most likely scan
-paths between flops on differently gated branches, since the flow's SDC leaves ``scan_en``
-free. This run stopped after the tree, and global routing was not tried on it.
+endpoints, which is far more than the macros' 713 input pins. The worst endpoint before repair
+was a scan input (``u_stepper.coord_valid`` SI, -128.0 ps), so scan paths between flops on
+differently gated branches, which the flow's SDC times because it leaves ``scan_en`` free, are
+the next thing to read. This run stopped after the tree, and global routing was not tried on it.
