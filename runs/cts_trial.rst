@@ -49,3 +49,9 @@ endpoints, which is far more than the macros' 713 input pins. The worst endpoint
 was a scan input (``u_stepper.coord_valid`` SI, -128.0 ps), so scan paths between flops on
 differently gated branches, which the flow's SDC times because it leaves ``scan_en`` free, are
 the next thing to read. This run stopped after the tree, and global routing was not tried on it.
+
+Global route on the second tree also started extra iterations to remove overflow and had run
+73 of them after 21 minutes without finishing, so it was stopped. A global route of the
+placed database before the tree gave no overflow and 27% usage, so the tree's 7,147 hold
+buffers and the double-spaced clock nets (1,626 of them) are what fill the tracks. Cutting the
+hold buffers, by reading the scan paths above, comes before any further routing attempt.

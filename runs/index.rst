@@ -71,11 +71,11 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - :doc:`cts_trial`
    * - clock tree, leaf chosen by buffer position
      - 01984d9 placement
-     - clock tree
+     - clock tree; global route stopped
      - -45.1 after tree repair
      - not recorded
      - +8.4 after 7,147 hold buffers
-     - not taken
+     - global route not converged after 73 extra iterations
      - not run
      - 8,884 synthesized
      - :doc:`cts_trial`
