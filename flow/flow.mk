@@ -34,8 +34,8 @@ FLOW_INPUTS_floorplan := flow/stages/floorplan.mk flow/tcl/setup.tcl flow/tcl/sc
 	flow/tcl/sdc_refresh.tcl flow/tcl/macros.tcl flow/tcl/pdn.tcl
 FLOW_INPUTS_place     := flow/stages/place.mk flow/tcl/place.tcl flow/tcl/pins.tcl flow/tcl/scan_stitch.tcl
 FLOW_INPUTS_cts       := flow/stages/cts.mk flow/tcl/cts_pre.tcl flow/tcl/cts_post.tcl \
-	flow/tcl/repair.tcl
-FLOW_INPUTS_route     :=
+	flow/tcl/scan_reorder.tcl flow/tcl/repair.tcl
+FLOW_INPUTS_route     := flow/stages/route.mk flow/tcl/grt_pre.tcl
 FLOW_INPUTS_final     := flow/stages/final.mk flow/tcl/final_rc.tcl
 
 FLOW_SETTINGS_synth := $(FLOW_DONT_USE_SYNTH) $(FLOW_RTL)
@@ -99,7 +99,7 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-finish
 	cp $< $@
 
-.PHONY: synth floorplan place cts route final flow-force flow-image floorplan-check floorplan-check-bad flow-clean
+.PHONY: synth floorplan place cts route final flow-force flow-image flow-image-final floorplan-check floorplan-check-bad targets-check flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
@@ -115,6 +115,14 @@ runs/wrp_placed.png: $(FLOW_STAMPS)/place.done flow/tcl/image.tcl
 		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/tcl/image.tcl \
 		> $(FLOW_LOGS)/image.log 2>&1 || { tail -20 $(FLOW_LOGS)/image.log; exit 1; }
 
+# Final layout picture
+flow-image-final: runs/wrp_final.png
+runs/wrp_final.png: $(FLOW_STAMPS)/final.done flow/tcl/image.tcl
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$(CURDIR)/$@ FLOW_ODB=$(FLOW_RESULTS)/6_final.odb \
+		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/tcl/image.tcl \
+		> $(FLOW_LOGS)/image_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/image_final.log; exit 1; }
+
 # Floorplan and scan targets on the placed design, and the same check on a
 # damaged copy in memory, which must fail
 FLOW_CHECK = WRP_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb WRP_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
@@ -123,6 +131,13 @@ FLOW_CHECK = WRP_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb WRP_SYNTH_ODB=$(FLOW_RES
 floorplan-check: $(FLOW_STAMPS)/place.done
 	WRP_FLOW_CONFIG=flow/config.mk $(FLOW_CHECK) > $(FLOW_LOGS)/floorplan_check.log 2>&1; \
 		status=$$?; grep -E '^(ok|FAIL|note|FLOORPLAN)' $(FLOW_LOGS)/floorplan_check.log; exit $$status
+
+# The same targets on the final database, with the Vt mix after repair
+targets-check: $(FLOW_STAMPS)/final.done
+	WRP_FLOW_CONFIG=flow/config.mk WRP_PLACED_ODB=$(FLOW_RESULTS)/6_final.odb WRP_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) tests/checks/floorplan_check.tcl \
+		> $(FLOW_LOGS)/targets_check.log 2>&1; \
+		status=$$?; grep -E '^(ok|FAIL|note|FLOORPLAN)' $(FLOW_LOGS)/targets_check.log; exit $$status
 
 floorplan-check-bad: $(FLOW_STAMPS)/place.done
 	WRP_FLOW_CONFIG=tests/cases/floorplan_bad/config.mk WRP_CHECK_EDIT=tests/cases/floorplan_bad/edit.tcl \
