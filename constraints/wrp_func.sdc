@@ -113,6 +113,10 @@ set_false_path -hold -from [get_clocks core_clk] -to $ahb_sync_first
 # core_clk period to the 1000 ps that the port's budget leaves outside the block.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_cells u_cfg_sync.u_ahb_reset_sync.stage1_reg*]
 
+# The core reset reaches the AHB side's flag the same way. Its input delay counts from the
+# registers' mean clock arrival, so the one-period bound above would leave nothing inside.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_cfg_sync.u_core_reset_sync.stage1_reg*]
+
 # The pending snapshot, the mesh word with its address and part, and the grant bit stay
 # still from the copy_req or mesh_req that the core answers until its copy_ack or mesh_ack.
 set_max_delay 1000 -ignore_clock_latency -from $ahb_held -to [get_clocks core_clk]
