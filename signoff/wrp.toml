@@ -41,3 +41,44 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# Clock-domain crossings (specification, Clocks, resets and modes)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.copy_req", "u_cfg_sync.copy_ack_reg", "u_cfg_sync.mesh_req", "u_cfg_sync.mesh_ack"]
+reason = "four-phase handshake levels of the copy and mesh access, held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame.frame_busy", "u_frame.frame_eye", "u_frame.axi_error_flag", "u_frame.overrun_flag",
+        "u_frame.box_overflow_flag", "u_frame.config_valid"]
+reason = "core status levels and sticky flags read by software through STATUS; each bit is read alone"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_cfg_sync.u_core_reset_sync.stage1_reg"]
+modes = ["func"]
+reason = "the AHB side sees the core reset only through a two-stage flag synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_cfg_sync.u_ahb_reset_sync.stage1_reg"]
+modes = ["func"]
+reason = "the core sees the AHB reset only through a two-stage flag synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.pending_cfg", "u_cfg_sync.grant_reg"]
+reason = "the pending snapshot and the grant bit are held while copy_ack is high and taken into the core only after copy_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.dp_hwrite", "u_ahb.dp_word", "u_ahb.gen_staging[*].part_reg"]
+reason = "mesh address, direction and write data are held while mesh_req is high and used by the core only after mesh_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.rdata_part_reg"]
+reason = "mesh read data is held while mesh_ack is high and taken on the AHB side only after mesh_ack_sync"
