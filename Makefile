@@ -2,7 +2,7 @@
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model model-check cases-check lint xcheck xcheck-selftest bench-signoff early ci signoff help
+.PHONY: all model model-check cases-check lint xcheck xcheck-selftest bench-signoff early ci signoff targets-check help
 
 all: place
 
@@ -39,7 +39,7 @@ xcheck-selftest:
 
 # Sign-off checks that need only the sources
 bench-signoff:
-	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Constraints and taps on the placed database
 early: $(FLOW_STAMPS)/place.done
@@ -47,9 +47,9 @@ early: $(FLOW_STAMPS)/place.done
 
 ci: model-check cases-check lint xcheck xcheck-selftest bench-signoff place floorplan-check floorplan-check-bad early
 
-# Every stage to GDS, then the whole sign-off run
-signoff: final xcheck
-	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES)
+# Every stage to GDS, the project's own checks, then the whole sign-off run
+signoff: final xcheck targets-check loop-final flow-image-final
+	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --out build/signoff/full
 
 # The stepper loop's worst paths at each corner, on the placed and final databases
 loop-place: $(FLOW_STAMPS)/place.done

@@ -66,6 +66,23 @@ foreach {name width height} [list die $die_width $die_height core $core_width $c
     if {$ratio >= 1.4 && $ratio <= 1.6} { pass $line } else { fail "$line, wanted 1.4 to 1.6, wider than tall" }
 }
 
+# Vt mix: at most 35% of the logic cells in SLVT
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set slvt_share [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]
+set line [format "SLVT %.1f%% of %d cells" $slvt_share $logic_cells]
+if {$logic_cells > 0 && $slvt_share <= 35.0} { pass $line } else { fail "$line, wanted at most 35%" }
+
 # Macros
 set banks {}
 set meshes {}

@@ -38,3 +38,17 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# Two fifths of the logic cells swapped to SLVT
+set db [ord::get_db]
+set seen 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[incr seen] % 5 >= 2 || ![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL slvt_name]} {
+        continue
+    }
+    set slvt [$db findMaster $slvt_name]
+    if {$slvt ne "NULL"} {
+        $inst swapMaster $slvt
+    }
+}
