@@ -35,4 +35,5 @@ include $(WRP_ROOT)/flow/stages/synth.mk
 include $(WRP_ROOT)/flow/stages/floorplan.mk
 include $(WRP_ROOT)/flow/stages/place.mk
 include $(WRP_ROOT)/flow/stages/cts.mk
+include $(WRP_ROOT)/flow/stages/route.mk
 include $(WRP_ROOT)/flow/stages/final.mk
