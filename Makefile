@@ -2,7 +2,7 @@
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model model-check cases-check lint xcheck xcheck-selftest bench-signoff early ci signoff targets-check help
+.PHONY: all model model-check cases-check lint xcheck xcheck-selftest bench-signoff early ci signoff help
 
 all: place
 
@@ -48,7 +48,7 @@ early: $(FLOW_STAMPS)/place.done
 ci: model-check cases-check lint xcheck xcheck-selftest bench-signoff place floorplan-check floorplan-check-bad early
 
 # Every stage to GDS, the project's own checks, then the whole sign-off run
-signoff: final xcheck targets-check loop-final flow-image-final
+signoff: final xcheck targets-check scan-shift scan-shift-selftest loop-final flow-image-final
 	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --out build/signoff/full
 
 # The stepper loop's worst paths at each corner, on the placed and final databases

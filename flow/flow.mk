@@ -99,7 +99,7 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-finish
 	cp $< $@
 
-.PHONY: synth floorplan place cts route final flow-force flow-image flow-image-final floorplan-check floorplan-check-bad targets-check flow-clean
+.PHONY: synth floorplan place cts route final flow-force flow-image flow-image-final floorplan-check floorplan-check-bad targets-check scan-shift scan-shift-selftest flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
@@ -138,6 +138,13 @@ targets-check: $(FLOW_STAMPS)/final.done
 		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) tests/checks/floorplan_check.tcl \
 		> $(FLOW_LOGS)/targets_check.log 2>&1; \
 		status=$$?; grep -E '^(ok|FAIL|note|FLOORPLAN)' $(FLOW_LOGS)/targets_check.log; exit $$status
+
+# Scan shift through every chain of the final layout, and the same check on broken chains
+scan-shift: $(FLOW_STAMPS)/final.done
+	tests/checks/scan_shift.sh $(FLOW_RESULTS)/6_final.odb
+
+scan-shift-selftest: $(FLOW_STAMPS)/final.done
+	tests/checks/scan_shift_selftest.sh $(FLOW_RESULTS)/6_final.odb
 
 floorplan-check-bad: $(FLOW_STAMPS)/place.done
 	WRP_FLOW_CONFIG=tests/cases/floorplan_bad/config.mk WRP_CHECK_EDIT=tests/cases/floorplan_bad/edit.tcl \
