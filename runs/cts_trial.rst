@@ -55,3 +55,55 @@ Global route on the second tree also started extra iterations to remove overflow
 placed database before the tree gave no overflow and 27% usage, so the tree's 7,147 hold
 buffers and the double-spaced clock nets (1,626 of them) are what fill the tracks. Cutting the
 hold buffers, by reading the scan paths above, comes before any further routing attempt.
+
+Third trial: a buffer for each macro clock pin
+----------------------------------------------
+
+Reading the worst setup path after the second tree showed that the bank clock pins, hung
+directly on leaf nets, loaded those leaves. One leaf with two bank pins (25 fF each) drove
+112 fF at a 197 ps slew, and its flops clocked 87.5 ps after the buffer, among them
+``u_stepper.coord_valid``, which launches into the stepper loop:
+
+.. code-block:: text
+
+     8  112.4  197.1   58.2  462.5 ^ clkbuf_leaf_70_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+               312.3   87.5  550.0 ^ u_stepper.coord_valid$_SDFFE_PN0P_/CLK (SDFHx4_ASAP7_75t_L)
+   ...
+                             -30.7   slack (VIOLATED)
+
+``flow/tcl/cts_post.tcl`` now gives each macro clock pin a BUFx8 of its own, fed by the net
+that feeds the nearest leaf buffer. On the same placement, setup before repair went from
+-198.0 to -131.9 ps, and the mean slow-corner arrival was 448.8 ps at the free flops and
+438.6 ps at the gated ones. Chains were then reordered by clock arrival in 10 ps bins. Hold
+repair still needed 4,613 buffers, 2,297 of them on SI pins. The worst setup path left,
+-44.6 ps, was the core reset into the AHB side's reset flag, where the one-period crossing
+bound left no time inside the block once the port's input delay counts from the mean clock
+arrival. The SDC now bounds that path at 2,000 ps, like the AHB reset's.
+
+Fourth trial: chains walked leaf by leaf
+----------------------------------------
+
+Flops on two different leaves share only part of their clock path, and at the fast corner
+the 5% derates on the unshared part, the 8 ps uncertainty and the 10 ps repair margin took
+more than an SDFH's clock-to-output delay. ``flow/tcl/scan_reorder.tcl`` now walks each
+chain through its flops leaf net by leaf net, from the latest leaf to the earliest, nearest
+neighbour within a leaf, and keeps each chain's flops, ports and domain.
+
+.. code-block:: text
+
+   [INFO FLW-0963] chain 0: 583 flops on 108 leaves, mean arrivals 205..257 ps
+   [INFO FLW-0964] 8437 scan inputs reconnected
+   worst slack max -97.68
+   worst slack min -110.46
+   [INFO RSZ-0046] Found 1569 endpoints with hold violations.
+   worst slack max -0.10
+   worst slack min 9.45
+
+The tree then took 2,420 hold buffers (349 on SI pins, 1,325 on functional paths and 223 at
+macro inputs), against 7,147. Global routing with the stock 25% reduction on every layer
+overflowed by single tracks at the west edge of the hclk region (x 20 to 30 um) and over
+bank 4. With M4 to M7 reduced by 15% (``flow/tcl/grt_pre.tcl``) it reached no overflow after
+10 extra iterations, at 29.0% usage and 679,918 um of wire, and the flow's repair after
+global routing ended at a setup WNS of +0.15 ps and a hold WNS of +5.8 ps with 6 more hold
+buffers. These trials ran in scratch build folders on the placement of 01984d9's RTL; the
+first full pass repeats them from synthesis.

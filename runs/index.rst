@@ -79,3 +79,23 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - not run
      - 8,884 synthesized
      - :doc:`cts_trial`
+   * - clock tree, own macro clock buffers, chains by arrival bin
+     - 01984d9 placement, flow of 410d93d's parent
+     - clock tree; global route stopped
+     - -44.6 after tree repair (core reset crossing)
+     - -44.6
+     - +9.3 after 4,613 hold buffers
+     - global route stopped at 15 extra iterations
+     - not run
+     - 8,884 synthesized
+     - :doc:`cts_trial`
+   * - clock tree, chains leaf by leaf, upper layers reduced by 15%
+     - 01984d9 placement, flow of 88a2691
+     - global route
+     - +0.15 after global-route repair
+     - 0
+     - +5.8 after 2,426 hold buffers
+     - 0 after 10 extra iterations, 29.0% usage
+     - not run
+     - 8,884 synthesized
+     - :doc:`cts_trial`
