@@ -26,21 +26,39 @@ proc wrp_next_scan_input {net} {
     return ""
 }
 
-# The pin on a net that leads to the port, directly or through buffers
-proc wrp_scan_out_sink {net port} {
-    foreach bterm [$net getBTerms] {
-        if {$bterm eq $port} {
-            return $bterm
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            if {[wrp_scan_out_sink [[[$iterm getInst] findITerm Y] getNet] $port] ne ""} {
-                return $iterm
+# The pin where a chain's end joins the path to scan_out: the input of the
+# first buffer from which that path serves the port alone, or the port. A
+# buffer that also drives functional loads stays with its flop.
+proc wrp_scan_out_sink {port} {
+    set sink $port
+    set net [$port getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+            || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+            return $sink
+        }
+        set sink [$driver findITerm A]
+        set net [$sink getNet]
     }
-    return ""
+}
+
+proc wrp_reaches {net pin} {
+    if {[$pin getNet] eq $net} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]
+            && [wrp_reaches [[[$iterm getInst] findITerm Y] getNet] $pin]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 set moved 0
@@ -56,8 +74,8 @@ for {set index 0} {$index < 16} {incr index} {
         lappend members $inst
         set net [[$inst findITerm QN] getNet]
     }
-    set tail [wrp_scan_out_sink $net [$block findBTerm "scan_out\[$index\]"]]
-    if {$head eq "" || $tail eq ""} {
+    set tail [wrp_scan_out_sink [$block findBTerm "scan_out\[$index\]"]]
+    if {$head eq "" || ![wrp_reaches $net $tail]} {
         utl::error FLW 960 "chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
     }
 
