@@ -42,6 +42,36 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# Constant outputs and unread inputs (interface description, Ports)
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
+reason = "every read burst starts on a 32-byte beat, so the low address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "a burst is at most 6 beats, so its length fits in three bits"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[30]", "m_axis_tdata[31]", "m_axis_tdata[62]", "m_axis_tdata[63]",
+         "m_axis_tdata[94]", "m_axis_tdata[95]", "m_axis_tdata[126]", "m_axis_tdata[127]"]
+reason = "each 32-bit pixel lane carries RGB 10:10:10 with its top two bits zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only word accesses are accepted, and HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rdata[30]", "m_axi_rdata[31]", "m_axi_rdata[62]", "m_axi_rdata[63]",
+         "m_axi_rdata[94]", "m_axi_rdata[95]", "m_axi_rdata[126]", "m_axi_rdata[127]",
+         "m_axi_rdata[158]", "m_axi_rdata[159]", "m_axi_rdata[190]", "m_axi_rdata[191]",
+         "m_axi_rdata[222]", "m_axi_rdata[223]", "m_axi_rdata[254]", "m_axi_rdata[255]"]
+reason = "source pixels are RGB 10:10:10 in 32-bit words, whose top two bits are unused"
+
 # Clock-domain crossings (specification, Clocks, resets and modes)
 [[crossing]]
 scheme = "synchroniser"
