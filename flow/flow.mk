@@ -97,6 +97,7 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/cts.done
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-finish
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-gds
 	cp $< $@
 
 .PHONY: synth floorplan place cts route final flow-force flow-image flow-image-final floorplan-check floorplan-check-bad targets-check scan-shift scan-shift-selftest flow-clean
