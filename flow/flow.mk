@@ -3,6 +3,7 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_CORES ?= 8
+FLOW_ROUTE_CORES ?= 14
 FLOW_PYTHON ?= python3
 
 FLOW_BUILD   := $(CURDIR)/build/flow
@@ -92,7 +93,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.key $(FLOW_STAMPS)/place.done
 	cp $< $@
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/cts.done
-	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-route
+	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-route
 	cp $< $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
