@@ -99,3 +99,13 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - not run
      - 8,884 synthesized
      - :doc:`cts_trial`
+   * - first full pass to GDS and full sign-off run
+     - RTL of 01984d9, flow of this commit
+     - GDS; signoff run in both modes
+     - -35.8 (signoff, SS, func)
+     - 46 endpoints miss
+     - -1.3 (signoff, FF)
+     - 0 after 9 extra iterations; 363 detailed-route markers after five passes
+     - 139 deck markers in 8 rules
+     - 10,181 placed
+     - :doc:`first_pass`

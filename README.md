@@ -9,33 +9,46 @@ the per-frame region tables arrive over AHB-Lite. Four bilinear lanes fed by a c
 stepper (the block's single-cycle loop) read eight double-buffered tile-buffer banks, and one
 more SRAM holds the mesh.
 
-![placed layout](runs/wrp_placed.png)
+![final layout](runs/wrp_final.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, bench, model and constraints are complete, and the
-full design is placed at 1.0 GHz. The clock tree has been tried twice and routing has not
-converged, so no full `signoff` run has been made. Every open sign-off item is in
-`signoff/pending`. The RTL is not frozen yet.
+The design is **not signed off**. The first full pass has taken the full design through every
+stage to GDS and through a full `signoff run` in both modes (runs/first_pass.rst, flow of
+commit 9d733e9 and its parents, RTL of 01984d9): SIGNOFF FAIL, with 15 checks passed and every miss
+in `signoff/pending` with its figure. The misses are routing, DRC and LVS in one south-west
+patch at the scan, clock and AHB pins, slew there, setup -35.8 ps and hold -1.3 ps, clock slew
+and port skew on a few pins, and IR drop of 3.74%.
+
+**RTL freeze.** The RTL of 01984d9 is frozen, with the outline die 187.11 x 125.28 um
+(23,441 um2, ratio 1.49, about 3:2), core 184.95 x 123.12 um, sized at 56.0% starting
+utilization on the first synthesis (55.0% on the frozen netlist). From now on an RTL change
+needs a reason from a report, a review or a failing test, written in its commit. The first full
+pass asked for no RTL change: its misses are physical.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| reference frame throughput | at least 0.8 pixels per lane per cycle | 0.9349 (model estimate 0.936) | `signoff run --only bench`, commit 87328cc |
-| bench | every run passes | 12 of 12 runs, bit-exact against the model | `signoff run --only bench`, commit 0c085c0 |
-| coverage | 90% of lines and branches | passed | `signoff run --only coverage`, commit 87328cc |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor reachable only outside the register's range) | `signoff run --only mutants`, commit 0c085c0 |
-| no unknown control output after reset | none | none (Icarus, four-state) | `make xcheck`, commit 33442b8 |
-| placed cells | about 50,000 (ceiling 100,000) | 70,734 synthesized (71,057 at the first synthesis), 69,810 placed plus taps | CI flow run, commit 01984d9 |
-| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.49), core 184.95 x 123.12 um, 56.0% at the first synthesis, 55.0% now | floorplan check in CI, commit 01984d9 |
-| SLVT share | at most 35% of cells | 16.8% at synthesis | CI flow run, commit 01984d9 |
-| setup at SS, placed | WNS no worse than -50 ps | WNS -13.9 ps, TNS -23.1 ps | CI flow run, commit 01984d9 |
-| stepper loop, placed | one 1.0 ns cycle | +76.2 ps at SS, +503.8 ps at FF (setup); hold +40.7 and +15.3 ps | `make loop-place` on the CI placement, commit 01984d9 |
-| setup and hold after the tree | met at SS and FF | -45.1 ps setup, +8.4 ps hold after 7,147 hold buffers (second trial) | runs/cts_trial.rst |
-| routing, DRC, LVS, IR drop, power | clean, 2% drop | not reached | |
+| reference frame throughput | at least 0.8 pixels per lane per cycle | 0.9349 | full signoff run, first pass |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 16 of 16; 100% lines, 98.5% branches; passed (one survivor, walk_tx bit 5) | full signoff run, first pass; coverage in CI from now on |
+| gate-level bench, equiv, rtl, crossings, structure | pass | pass | full signoff run, first pass |
+| placed cells | about 50,000 (ceiling 100,000) | 70,734 synthesized; 75,323 cells in the final database | targets check, first pass |
+| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.494), 55.03% | targets check, first pass |
+| SLVT share | at most 35% of cells | 11.4% of the final cells | targets check, first pass |
+| scan | 16 chains through every flop | 16 chains, 9,313 flops, shift simulation passes, fails on broken chains | `make scan-shift scan-shift-selftest`, first pass |
+| setup, hold (extracted, 5% OCV) | met at SS and FF, both modes | setup -35.8 ps (46 endpoints), hold -1.3 ps (1 endpoint) | full signoff run, first pass |
+| stepper loop | one 1.0 ns cycle | setup +28.1 ps SS, +470.6 ps FF; hold +36.5, +10.8 ps | `make loop-final`, first pass |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 3 pins at 131.7 ps; 67.9 ps | full signoff run, first pass |
+| routing, DRC, LVS | clean | 363 router markers, 139 deck markers in 8 rules, 33 shorts, all in one patch | full signoff run, first pass |
+| IR drop | 2% | 3.74% VDD, 3.35% VSS | full signoff run, first pass |
+| power | reported | 86.0 mW (macros at their stated power, an estimate) | full signoff run, first pass |
 
-The block is flat, so flat timing across a hierarchy does not apply to it.
-`signoff run --early` on the placed database and the project's floorplan and scan check run in
-CI.
+The block is flat, so flat timing across a hierarchy does not apply to it. The SDC sets no
+clock-path slew limit, so no own clock-slew script is needed; signoff's clocks check measures
+the 60 ps target. `make signoff` rebuilds every stage from a clean checkout, then runs the
+four-state check, the targets check, the scan shift simulation and its self-test, the loop
+report, the layout picture and the full `signoff run`. The first pass ran those same steps,
+with the route stage's database and the final stage run by hand from the flow's commands
+after a restart; `runs/signoff.csv` is not recorded yet.
 
 ## Layout of the repository
 
@@ -63,8 +76,8 @@ missing.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test command: `make ci` |
-| `make ci` | model checks, case freshness, lint, four-state reset check and its failing self-test, `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan and scan check and its failing self-test, `signoff run --early` on the placed database |
+| `make ci` | model checks, case freshness, lint, four-state reset check and its failing self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check and its failing self-test, `signoff run --early` on the placed database |
 | `make model` | the throughput estimate and the test cases |
 | `make synth floorplan place cts route final` | the flow stage by stage, each rerun when its inputs' content changes |
 | `make loop-place`, `make loop-final` | the stepper loop's worst paths at the slow and fast corners |
-| `make signoff` | every stage to GDS, then the full sign-off run |
+| `make signoff` | every stage to GDS, the project's own checks, then the full sign-off run |
