@@ -31,6 +31,13 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Repair margins
+# Slews and setup are repaired on estimated parasitics, and the first full pass
+# read up to 0.11 ns more slew and 36 ps less setup slack at SS once extracted.
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 10
+export SETUP_SLACK_MARGIN = 30
+
 include $(WRP_ROOT)/flow/stages/synth.mk
 include $(WRP_ROOT)/flow/stages/floorplan.mk
 include $(WRP_ROOT)/flow/stages/place.mk

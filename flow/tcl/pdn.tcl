@@ -20,10 +20,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # A via stack from M5 to M8 cannot pass an M6 strap, so each M8 strap lies in
-# a gap between M6 pairs: VSS in the first gap (3.405 um up) and VDD two M6
-# pitches above it.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 3.405
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+# a gap between M6 pairs: VSS in the first gap (3.405 um up) and VDD one M6
+# pitch above it. M8 and M9 carry no signals, so they repeat every 10.8 um,
+# which keeps the M8 run from an M9 strap to a bank's via stack short.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.405
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -37,4 +38,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128} \
     -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
+
+# A bank is 8.36 um wide, so the core's M5 straps cross it once or twice, and
+# the first full pass dropped 3.7% through that one strap and its stack. The
+# macro grid adds a VDD and VSS pair every 2.16 um over each macro, tied to the
+# M4 pin rails below, the M6 straps above and the M8 straps by stacks.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114

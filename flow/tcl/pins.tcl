@@ -30,6 +30,62 @@ set_io_pin_constraint -pin_names [get_ports m_axi_*] -region [format "left:%.3f-
 set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:*
 
 # South edge
-set_io_pin_constraint -pin_names [get_ports {ahb_* hclk}] -region $region(ahb)
-set_io_pin_constraint -pin_names [get_ports {sb_* scan_* core_rst_n}] -region $region(core)
+# Left to the pin placer, each group packed at two tracks' pitch at its east end
+# (40 pins in 3.5 um, 75 AHB pins in 10 um), and their buffers and the AHB
+# inputs' hold buffers crowded the hclk region's west end, which the router
+# never cleared. We spread each group evenly over its span instead, in the
+# order of the mean x of the cells on each pin's net after global placement.
+set m5 [[ord::get_db_tech] findLayer M5]
+set tracks [[$block findTrackGrid $m5] getGridX]
+set pin_y [expr {[wrp_um [$die yMin]] + 0.042}]
+
+proc wrp_net_mean_x {bterm} {
+    set net [$bterm getNet]
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum [expr {$sum + $x}]
+        incr count
+    }
+    if {$count == 0} {
+        return 0.0
+    }
+    return [expr {$sum / $count}]
+}
+
+proc wrp_spread_pins {pattern from to tracks pin_y} {
+    set pins {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach glob $pattern {
+            if {[string match $glob [$bterm getName]]} {
+                lappend pins [list [$bterm getName] [wrp_net_mean_x $bterm]]
+                break
+            }
+        }
+    }
+    set pins [lsort -real -index 1 $pins]
+    set count [llength $pins]
+    set step [expr {($to - $from) / $count}]
+    set index 0
+    foreach pin $pins {
+        set target [wrp_dbu [expr {$from + ($index + 0.5) * $step}]]
+        set best [lindex $tracks 0]
+        foreach track $tracks {
+            if {abs($track - $target) < abs($best - $target)} {
+                set best $track
+            }
+        }
+        place_pin -pin_name [lindex $pin 0] -layer M5 -location [list [wrp_um $best] $pin_y] -force_to_die_boundary
+        incr index
+    }
+    utl::info FLW 930 [format "%d pins %s spread over x %.2f to %.2f um, %.2f um apart" \
+        $count $pattern $from $to $step]
+}
+
+foreach {group from to} {core 0.0 0.38 ahb 0.46 1.0} {
+    set span($group) [list [expr {$south_start + 1.0 + $from * $south_span}] [expr {$south_start + $to * $south_span}]]
+}
+wrp_spread_pins {sb_* scan_* core_rst_n} {*}$span(core) $tracks $pin_y
+wrp_spread_pins {ahb_* hclk} {*}$span(ahb) $tracks $pin_y
 set_io_pin_constraint -pin_names [get_ports core_clk] -region $region(clock)
