@@ -48,7 +48,7 @@ early: $(FLOW_STAMPS)/place.done
 ci: model-check cases-check lint xcheck xcheck-selftest bench-signoff place floorplan-check floorplan-check-bad early
 
 # Every stage to GDS, the project's own checks, then the whole sign-off run
-signoff: final xcheck targets-check scan-shift scan-shift-selftest loop-final flow-image-final
+signoff: eco xcheck targets-check scan-shift scan-shift-selftest loop-final flow-image-final
 	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --out build/signoff/full
 
 # The stepper loop's worst paths at each corner, on the placed and final databases
@@ -57,7 +57,7 @@ loop-place: $(FLOW_STAMPS)/place.done
 		WRP_LOOP_STAGE=3_place WRP_LOOP_OUT=$(FLOW_BUILD)/loop_place.rpt > /dev/null
 	@grep -A8 "^max_delay/setup\|^min_delay/hold" $(FLOW_BUILD)/loop_place.rpt
 
-loop-final: $(FLOW_STAMPS)/final.done
-	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/loop_paths.tcl RUN_LOG_NAME_STEM=loop_final \
+loop-final: $(FLOW_STAMPS)/eco.done
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tcl/loop_paths.tcl RUN_LOG_NAME_STEM=loop_final \
 		WRP_LOOP_STAGE=6_final WRP_LOOP_OUT=$(FLOW_BUILD)/loop_final.rpt > /dev/null
 	@grep -A8 "^max_delay/setup\|^min_delay/hold" $(FLOW_BUILD)/loop_final.rpt

@@ -12,6 +12,11 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/wrp/base
 FLOW_LOGS    := $(FLOW_BUILD)/logs/asap7/wrp/base
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/wrp/base
 
+# The timing ECO works on a copy of the final database, as its own flow variant,
+# and its database is the one that the checks and sign-off read.
+FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/wrp/eco
+FLOW_SIGNED      := $(FLOW_ECO_RESULTS)/6_final.odb
+
 # RTL from design.json, unless given on the command line
 FLOW_RTL ?= $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -38,9 +43,13 @@ FLOW_INPUTS_cts       := flow/stages/cts.mk flow/tcl/cts_pre.tcl flow/tcl/cts_po
 	flow/tcl/scan_reorder.tcl flow/tcl/repair.tcl
 FLOW_INPUTS_route     := flow/stages/route.mk flow/tcl/grt_pre.tcl
 FLOW_INPUTS_final     := flow/stages/final.mk flow/tcl/final_rc.tcl
+FLOW_INPUTS_eco       := flow/tcl/eco.tcl
 
 FLOW_SETTINGS_synth := $(FLOW_DONT_USE_SYNTH) $(FLOW_RTL)
 FLOW_SETTINGS_rest  := $(FLOW_DONT_USE_KIT)
+
+# ECO margins in ps, and the detailed router's passes
+FLOW_SETTINGS_eco   := WRP_ECO_SETUP_MARGIN=10 WRP_ECO_HOLD_MARGIN=5 WRP_ECO_ROUTE_PASSES=5
 
 # A key file is rewritten only when its content changes, so make's date test
 # on it follows content. $(1) stage, $(2) stage before, $(3) settings
@@ -58,6 +67,7 @@ $(eval $(call flow-key,place,floorplan,$(FLOW_SETTINGS_rest)))
 $(eval $(call flow-key,cts,place,$(FLOW_SETTINGS_rest)))
 $(eval $(call flow-key,route,cts,$(FLOW_SETTINGS_rest)))
 $(eval $(call flow-key,final,route,$(FLOW_SETTINGS_rest)))
+$(eval $(call flow-key,eco,final,$(FLOW_SETTINGS_rest) $(FLOW_SETTINGS_eco)))
 
 # A stage whose database is gone runs again.
 $(if $(wildcard $(FLOW_RESULTS)/1_synth.odb),,$(shell rm -f $(FLOW_STAMPS)/synth.done))
@@ -66,6 +76,7 @@ $(if $(wildcard $(FLOW_RESULTS)/3_place.odb),,$(shell rm -f $(FLOW_STAMPS)/place
 $(if $(wildcard $(FLOW_RESULTS)/4_cts.odb),,$(shell rm -f $(FLOW_STAMPS)/cts.done))
 $(if $(wildcard $(FLOW_RESULTS)/5_route.odb),,$(shell rm -f $(FLOW_STAMPS)/route.done))
 $(if $(wildcard $(FLOW_RESULTS)/6_final.odb),,$(shell rm -f $(FLOW_STAMPS)/final.done))
+$(if $(wildcard $(FLOW_SIGNED)),,$(shell rm -f $(FLOW_STAMPS)/eco.done))
 
 # Stages
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
@@ -101,13 +112,25 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-gds
 	cp $< $@
 
-.PHONY: synth floorplan place cts route final flow-force flow-image flow-image-final floorplan-check floorplan-check-bad targets-check scan-shift scan-shift-selftest flow-clean
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/final.done
+	rm -rf $(FLOW_ECO_RESULTS)
+	mkdir -p $(FLOW_ECO_RESULTS)
+	cd $(FLOW_RESULTS) && cp 6_final.odb 6_final.sdc 6_final.spef clock_period.txt mem.json $(FLOW_ECO_RESULTS)/
+	$(FLOW_ORFS) FLOW_VARIANT=eco NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" $(FLOW_SETTINGS_eco) \
+		run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	rm $(FLOW_ECO_RESULTS)/6_final.odb
+	$(FLOW_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-6_final.sdc do-6_report
+	$(FLOW_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-gds
+	cp $< $@
+
+.PHONY: synth floorplan place cts route final eco flow-force flow-image flow-image-final floorplan-check floorplan-check-bad targets-check scan-shift scan-shift-selftest flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 route: $(FLOW_STAMPS)/route.done
 final: $(FLOW_STAMPS)/final.done
+eco: $(FLOW_STAMPS)/eco.done
 
 # Placed layout picture
 flow-image: runs/wrp_placed.png
@@ -119,9 +142,9 @@ runs/wrp_placed.png: $(FLOW_STAMPS)/place.done flow/tcl/image.tcl
 
 # Final layout picture
 flow-image-final: runs/wrp_final.png
-runs/wrp_final.png: $(FLOW_STAMPS)/final.done flow/tcl/image.tcl
+runs/wrp_final.png: $(FLOW_STAMPS)/eco.done flow/tcl/image.tcl
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$(CURDIR)/$@ FLOW_ODB=$(FLOW_RESULTS)/6_final.odb \
+	QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$(CURDIR)/$@ FLOW_ODB=$(FLOW_SIGNED) \
 		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/tcl/image.tcl \
 		> $(FLOW_LOGS)/image_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/image_final.log; exit 1; }
 
@@ -135,18 +158,18 @@ floorplan-check: $(FLOW_STAMPS)/place.done
 		status=$$?; grep -E '^(ok|FAIL|note|FLOORPLAN)' $(FLOW_LOGS)/floorplan_check.log; exit $$status
 
 # The same targets on the final database, with the Vt mix after repair
-targets-check: $(FLOW_STAMPS)/final.done
-	WRP_FLOW_CONFIG=flow/config.mk WRP_PLACED_ODB=$(FLOW_RESULTS)/6_final.odb WRP_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+targets-check: $(FLOW_STAMPS)/eco.done
+	WRP_FLOW_CONFIG=flow/config.mk WRP_PLACED_ODB=$(FLOW_SIGNED) WRP_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
 		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) tests/checks/floorplan_check.tcl \
 		> $(FLOW_LOGS)/targets_check.log 2>&1; \
 		status=$$?; grep -E '^(ok|FAIL|note|FLOORPLAN)' $(FLOW_LOGS)/targets_check.log; exit $$status
 
 # Scan shift through every chain of the final layout, and the same check on broken chains
-scan-shift: $(FLOW_STAMPS)/final.done
-	tests/checks/scan_shift.sh $(FLOW_RESULTS)/6_final.odb
+scan-shift: $(FLOW_STAMPS)/eco.done
+	tests/checks/scan_shift.sh $(FLOW_SIGNED)
 
-scan-shift-selftest: $(FLOW_STAMPS)/final.done
-	tests/checks/scan_shift_selftest.sh $(FLOW_RESULTS)/6_final.odb
+scan-shift-selftest: $(FLOW_STAMPS)/eco.done
+	tests/checks/scan_shift_selftest.sh $(FLOW_SIGNED)
 
 floorplan-check-bad: $(FLOW_STAMPS)/place.done
 	WRP_FLOW_CONFIG=tests/cases/floorplan_bad/config.mk WRP_CHECK_EDIT=tests/cases/floorplan_bad/edit.tcl \
