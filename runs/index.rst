@@ -109,3 +109,13 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - 139 deck markers in 8 rules
      - 10,181 placed
      - :doc:`first_pass`
+   * - second full pass: pins spread, denser grid, repair margins; one ``make signoff`` from a clean clone
+     - RTL of 01984d9, flow of 5315059
+     - GDS; signoff run in both modes
+     - -131.3 (signoff, SS, func)
+     - 60 endpoints miss
+     - +5.9 (signoff, FF)
+     - 0 after 12 extra iterations; 1,410 detailed-route markers after six passes
+     - 384 deck markers in 16 rules
+     - 10,303 placed
+     - :doc:`second_pass`
