@@ -186,3 +186,6 @@ What is left
   for the fill's gated clock. The same happened to ``u_fill.write_data3[30]`` in the first
   pass. A step after the tree that moves such a sink to the nearest leaf of the same gated
   clock would remove it.
+
+A second ``signoff run --record -j 11`` in the same clone wrote ``runs/signoff.csv`` (15
+figures) with the same verdict and figures as above.
