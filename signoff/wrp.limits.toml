@@ -91,3 +91,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pixels_per_lane_cycle"
 min = 0.8
+
+# outline fixed at RTL freeze: die 187.11 x 125.28 um (ratio 1.49) at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23441.2
