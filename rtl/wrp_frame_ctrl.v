@@ -59,7 +59,6 @@ module wrp_frame_ctrl (
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             frame_busy <= 1'b0;
-            frame_eye <= 1'b0;
             config_valid <= 1'b0;
             frame_go <= 1'b0;
             sb_region_swap <= 1'b0;
@@ -70,7 +69,6 @@ module wrp_frame_ctrl (
             sb_frame_done <= frame_done;
             if (take) begin
                 frame_busy <= 1'b1;
-                frame_eye <= sb_eye;
             end else if (drop || frame_done) begin
                 frame_busy <= 1'b0;
             end
@@ -116,9 +114,53 @@ module wrp_frame_ctrl (
         active_cfg <= pending_cfg;
     end
 
+    // Eye select
+    // The eye picks 166 configuration bits that feed the scheduler's address adders.
+    // Driven by frame_eye alone, its buffer tree cost those paths 0.13 ns at SS, so we keep
+    // eight copies of the register, each selecting 21 bits. The keep attributes stop
+    // synthesis from merging the copies and frame_eye back into one register.
+    (* keep *)
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            frame_eye <= 1'b0;
+        end else if (take) begin
+            frame_eye <= sb_eye;
+        end
+    end
+
+    localparam EYE_BITS = 166;
+    localparam EYE_SLICE = 21;
+    localparam EYE_COPIES = (EYE_BITS + EYE_SLICE - 1) / EYE_SLICE;
+
+    wire [EYE_COPIES-1:0] eye_select;
+    wire [165:0]          eye_cfg;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < EYE_COPIES; copy = copy + 1) begin : gen_eye_select
+            reg eye;
+
+            (* keep *)
+            always @(posedge core_clk) begin
+                if (!core_rst_n) begin
+                    eye <= 1'b0;
+                end else if (take) begin
+                    eye <= sb_eye;
+                end
+            end
+
+            assign eye_select[copy] = eye;
+        end
+    endgenerate
+
     // Fields of the frame's eye
 
-    wire [165:0] eye_cfg = frame_eye ? active_cfg[467:302] : active_cfg[301:136];
+    genvar index;
+    generate
+        for (index = 0; index < EYE_BITS; index = index + 1) begin : gen_eye_cfg
+            assign eye_cfg[index] = eye_select[index / EYE_SLICE] ? active_cfg[302 + index] : active_cfg[136 + index];
+        end
+    endgenerate
 
     assign cfg_tiles_x = active_cfg[5:0];
     assign cfg_tiles_y = active_cfg[11:6];
