@@ -3,7 +3,104 @@
 source $::env(WRP_TCL)/setup.tcl
 source $::env(WRP_TCL)/repair.tcl
 
+# Far sinks
+# The tree builder leaves a few registers far from the buffer that clocks them
+# (63 um for one fill register in the second pass, 122 ps of clock slew at TT).
+# Each register more than 20 um from its clock buffer moves to the nearest buffer
+# of the same tree that already clocks registers, if that one is nearer.
+proc wrp_clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc wrp_tree_root {inst} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set driver [wrp_clock_driver [$input getNet]]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return [[$input getNet] getName]
+        }
+        set inst [$driver getInst]
+    }
+    return ""
+}
+
+proc wrp_distance {a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    return [expr {double(abs($ax - $bx) + abs($ay - $by)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 set block [ord::get_db_block]
+set taps {}
+set far {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set driver [wrp_clock_driver [$clock_pin getNet]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set root [wrp_tree_root [$driver getInst]]
+    if {![dict exists $taps $root [$driver getInst]]} {
+        dict set taps $root [$driver getInst] $driver
+    }
+    if {[wrp_distance $clock_pin $driver] > 20.0} {
+        lappend far [list $clock_pin $driver $root]
+    }
+}
+set moved 0
+foreach entry $far {
+    lassign $entry clock_pin driver root
+    set best $driver
+    set best_distance [wrp_distance $clock_pin $driver]
+    dict for {tap output} [dict get $taps $root] {
+        set distance [wrp_distance $clock_pin $output]
+        if {$distance < $best_distance && [llength [[$output getNet] getITerms]] <= 16} {
+            set best $output
+            set best_distance $distance
+        }
+    }
+    if {$best ne $driver} {
+        $clock_pin disconnect
+        $clock_pin connect [$best getNet]
+        incr moved
+    }
+}
+utl::info FLW 943 "[llength $far] registers over 20 um from their clock buffer, $moved moved to a nearer buffer of their tree"
+
+# A register still over 25 um away gets a buffer of its own half way along.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set count 0
+foreach entry $far {
+    lassign $entry clock_pin
+    set driver [wrp_clock_driver [$clock_pin getNet]]
+    if {[wrp_distance $clock_pin $driver] <= 25.0} {
+        continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_far_$count"]
+    set net [odb::dbNet_create $block "clknet_far_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$driver getNet]
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr count
+}
+utl::info FLW 944 "$count far registers got a clock buffer of their own"
 
 # Leaf buffers of the register tree
 # A leaf is a buffer that drives flops reached from a clock port without a

@@ -31,8 +31,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The deck wants V6 cuts 45 nm apart and wider V8 arrays than pdngen makes by
-# default, so the stacks and the M8 to M9 vias get a cut pitch of 114 nm.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# default, so the stacks and the M8 to M9 vias get a cut pitch of 114 nm. A stack
+# under a whole M8 strap left a 1.5 um tall M6 pad (M6.W.2 allows 0.64 um), so
+# the stacks keep five rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
@@ -46,4 +48,4 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_12
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
