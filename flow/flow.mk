@@ -38,7 +38,7 @@ FLOW_SDC := constraints/wrp_func.sdc flow/wrp_flow.sdc /opt/signoff/sdc.tcl
 FLOW_INPUTS_synth     := $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/stages/synth.mk
 FLOW_INPUTS_floorplan := flow/stages/floorplan.mk flow/tcl/setup.tcl flow/tcl/scan_swap.tcl \
 	flow/tcl/sdc_refresh.tcl flow/tcl/macros.tcl flow/tcl/pdn.tcl
-FLOW_INPUTS_place     := flow/stages/place.mk flow/tcl/place.tcl flow/tcl/pins.tcl flow/tcl/scan_stitch.tcl
+FLOW_INPUTS_place     := flow/stages/place.mk flow/tcl/pins.tcl flow/tcl/scan_stitch.tcl
 FLOW_INPUTS_cts       := flow/stages/cts.mk flow/tcl/cts_pre.tcl flow/tcl/cts_post.tcl \
 	flow/tcl/scan_reorder.tcl flow/tcl/repair.tcl
 FLOW_INPUTS_route     := flow/stages/route.mk flow/tcl/grt_pre.tcl
@@ -123,7 +123,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/final.done
 	$(FLOW_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-gds
 	cp $< $@
 
-.PHONY: synth floorplan place cts route final eco flow-force flow-image flow-image-final floorplan-check floorplan-check-bad targets-check scan-shift scan-shift-selftest flow-clean
+.PHONY: synth floorplan place cts route final eco flow-force flow-image flow-image-final flow-heat floorplan-check floorplan-check-bad targets-check scan-shift scan-shift-selftest flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
@@ -147,6 +147,16 @@ runs/wrp_final.png: $(FLOW_STAMPS)/eco.done flow/tcl/image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$(CURDIR)/$@ FLOW_ODB=$(FLOW_SIGNED) \
 		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/tcl/image.tcl \
 		> $(FLOW_LOGS)/image_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/image_final.log; exit 1; }
+
+# Cell density and estimated congestion of the south-west corner after global route
+flow-heat: runs/corner_grt_density.png
+runs/corner_grt_density.png: $(FLOW_STAMPS)/route.done flow/tcl/heat.tcl
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen FLOW_ODB=$(FLOW_RESULTS)/5_1_grt.odb FLOW_HEAT_AREA="0 0 64 44" \
+		FLOW_HEAT_DENSITY=$(CURDIR)/$@ FLOW_HEAT_RUDY=$(CURDIR)/runs/corner_grt_rudy.png \
+		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/tcl/heat.tcl \
+		> $(FLOW_LOGS)/heat.log 2>&1 || { tail -20 $(FLOW_LOGS)/heat.log; exit 1; }
+	test -s runs/corner_grt_rudy.png
 
 # Floorplan and scan targets on the placed design, and the same check on a
 # damaged copy in memory, which must fail

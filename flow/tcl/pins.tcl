@@ -3,8 +3,7 @@
 # AXI read master on the west edge below the mesh RAM, and the stream on the
 # east edge, where the data enters and leaves. Everything else is on the south
 # edge, west of the south bank row: sideband, scan and the core reset at the
-# west end, then core_clk, then the AHB slave and hclk under the hclk logic,
-# which sits against the south bank row.
+# west end, then core_clk, then the AHB slave and hclk.
 
 source $::env(WRP_TCL)/setup.tcl
 
@@ -32,8 +31,7 @@ set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:*
 # South edge
 # Left to the pin placer, each group packed at two tracks' pitch at its east end
 # (40 pins in 3.5 um, 75 AHB pins in 10 um), and their buffers and the AHB
-# inputs' hold buffers crowded the hclk region's west end, which the router
-# never cleared. We spread each group evenly over its span instead, in the
+# inputs' hold buffers crowded one spot, which the router never cleared. We spread each group evenly over its span instead, in the
 # order of the mean x of the cells on each pin's net after global placement.
 set m5 [[ord::get_db_tech] findLayer M5]
 set tracks [[$block findTrackGrid $m5] getGridX]
