@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 all: place
 
 include flow/flow.mk
+include flow/unit_size.mk
 
 # Reference model
 model-check:
