@@ -8,6 +8,7 @@ all: place
 
 include flow/flow.mk
 include flow/unit_size.mk
+include flow/views.mk
 
 # Reference model
 model-check:
@@ -49,8 +50,11 @@ early: $(FLOW_STAMPS)/place.done
 ci: model-check cases-check lint xcheck xcheck-selftest bench-signoff place floorplan-check floorplan-check-bad early
 
 # Every stage to GDS, the project's own checks, then the whole sign-off run
+# The hand-off views read the sign-off run's extraction, so they follow it
+# whatever its verdict, and the verdict is make's status.
 signoff: eco xcheck targets-check scan-shift scan-shift-selftest loop-final flow-image-final
-	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --out build/signoff/full
+	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --out build/signoff/full; \
+		status=$$?; $(MAKE) --no-print-directory views views-read loop-corners || exit 1; exit $$status
 
 # The stepper loop's worst paths at each corner, on the placed and final databases
 loop-place: $(FLOW_STAMPS)/place.done

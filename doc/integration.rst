@@ -1,0 +1,522 @@
+Passionflower-WRP integration notes
+===================================
+
+``wrp`` is one flat hard macro in ASAP7 with two clocks, two resets and four interfaces: the
+AXI4 read master toward the NoC on the west edge, the AXI4-Stream output toward the compositor
+on the east edge, and the sideband and the AHB-Lite slave on the south edge. The SoC places one
+instance. This page gives what the SoC needs to place, supply, clock, reset, time and test it.
+Ports and registers are specified in the interface specification, and formats and reset
+behaviour in the specification.
+
+The block is not signed off yet. Every figure below that was read from a layout comes from the
+second pass's database (second full pass, runs/second_pass.rst) and names it in its source
+column, so that it can be replaced by the release run's figure. Figures that name no run are
+fixed by the floorplan and the constraints.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views`` from the signed database (``VIEWS_ODB``,
+by default the timing ECO's ``6_final.odb``) and the parasitics of the sign-off extraction
+(``VIEWS_SPEF_DIR``). The Liberty models are written one corner a session from the
+sign-off's functional constraints, and each mode's SDC view is read with SS and FF loaded
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - layout
+     - ``wrp.gds``
+     - copy of the final GDS of the flow
+   * - abstract
+     - ``wrp.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``: signal pins, the VDD and VSS pins on M9, and
+       the whole outline blocked on every layer the block uses
+   * - netlist
+     - ``wrp.v``
+     - ``write_verilog`` without fill, decap and tap cells and without supply pins, for
+       simulation and timing
+   * - netlist with supplies
+     - ``wrp_pg.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell, for LVS of the SoC
+   * - timing models
+     - ``wrp_SS.lib``, ``wrp_FF.lib``
+     - ``write_timing_model``, one session a corner with only that corner's Liberty, its SPEF and
+       the functional SDC without ``set_driving_cell``
+   * - parasitics
+     - ``wrp_SS.spef``, ``wrp_FF.spef``
+     - the sign-off extraction (ASAP7 has one set of extraction rules, so both are the same)
+   * - constraints
+     - ``wrp_func.sdc``, ``wrp_shift.sdc``
+     - each mode's SDC read on the final layout with SS and FF loaded, then ``write_sdc``
+
+``make views-read`` reads the abstract and both models as one macro in a wrapper and times a
+few ports on them against the flat block (below). ``make loop-corners`` writes the stepper
+loop's worst paths and the clock arrival at SS, TT and FF into ``build/views/loop.rpt``.
+
+Outline and pins
+----------------
+
+The die is 187.11 x 125.28 um with its origin at the lower left corner, and the core is inset
+by 1.08 um (four rows) on every side. No cell of the block sits in that margin. Signals use M2
+to M7, and M8 and M9 carry only the power grid. The abstract therefore blocks the whole outline
+on M1 to M9, and the SoC routes nothing over the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span (um)
+     - Pins
+     - Source
+   * - west
+     - M4
+     - ``m_axi_*``
+     - y 1.39 to 39.12 (below the mesh RAM)
+     - 318, about 0.12 um apart
+     - second full pass, runs/second_pass.rst
+   * - east
+     - M4
+     - ``m_axis_*``
+     - y 1.39 to 124.46
+     - 135, about 0.92 um apart
+     - second full pass, runs/second_pass.rst
+   * - south
+     - M5
+     - ``scan_*``, ``sb_*``, ``core_rst_n``
+     - x 1.25 to 21.94
+     - 39, 0.54 um apart
+     - second full pass, runs/second_pass.rst
+   * - south
+     - M5
+     - ``core_clk``
+     - x 23.38
+     - 1
+     - second full pass, runs/second_pass.rst
+   * - south
+     - M5
+     - ``ahb_*``, ``hclk``
+     - x 28.03 to 58.22
+     - 90, 0.34 um apart
+     - second full pass, runs/second_pass.rst
+   * - north
+     -
+     - none
+     -
+     -
+     -
+
+Every signal pin is a 0.024 x 0.084 um shape on the die edge. The edges and spans are fixed by
+the pin placement, but the order inside a span follows the cells after global placement, so
+it can change from one run to the next. The abstract of the release run is the reference.
+
+We ask the SoC to keep its own cells at least 1 um from the outline. With our 1.08 um margin
+this leaves about 2 um between the cells of the two levels, so the router can reach the pins
+on M4 and M5 from outside. The SoC's port registers toward the block should sit next to the
+edge of their interface, because the port budgets below leave the SoC only 400 to 500 ps of
+each 1 ns cycle.
+
+Supply
+------
+
+The block has one supply pair, VDD (0.63 V at SS) and VSS. Its supply pins are the vertical
+M9 straps of its grid, 1.6 um wide and 10.8 um apart for each net, from y 1.071 to 124.209 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Centre of the first strap
+     - Pitch
+   * - VSS
+     - M9, vertical, pin
+     - 17
+     - x 3.08 um
+     - 10.8 um
+   * - VDD
+     - M9, vertical, pin
+     - 17
+     - x 8.48 um
+     - 10.8 um
+   * - VSS
+     - M8, horizontal, inside
+     - 12
+     - y 4.485 um
+     - 10.8 um
+   * - VDD
+     - M8, horizontal, inside
+     - 11
+     - y 9.885 um
+     - 10.8 um
+
+The M8 straps tie the M9 straps to the M5 and M6 straps of the core and the macros, and they
+are not pins. The SoC's M8 straps must stop at the outline. Where the SoC runs M9 straps past
+the north or south edge, they should lie on the same x and net as ours, so that each continues
+one of our pins. The SoC must also feed every M9 strap along its length from the layer above,
+because our drop analysis holds each strap at the supply over its whole length. A strap fed
+only at its two ends adds the drop along 123 um of a 1.6 um M9 line, which no analysis of
+ours covers.
+
+The specification's static drop is 2% per rail, and the drops of the two levels add. We take
+1.0% of it for the block and leave 1.0% (6.3 mV at 0.63 V) for the SoC's grid from its bumps
+to our M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - static drop of the block, VDD
+     - 0.87%
+     - signoff ``ir``, second full pass, runs/second_pass.rst (estimate, see below)
+   * - static drop of the block, VSS
+     - 0.90% (5.7 mV)
+     - signoff ``ir``, second full pass, runs/second_pass.rst (estimate)
+   * - power at SS on the reference workload
+     - 86.2 mW
+     - signoff ``power``, second full pass, runs/second_pass.rst (estimate)
+
+Clocks
+------
+
+``core_clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other, and each enters on
+the south edge. Inside, each has its own tree, with the SRAMs' clock pins on the register tree
+of ``core_clk``. The SDC sets 30 ps of setup uncertainty on ``core_clk``, 75 ps on ``hclk`` and
+8 ps of hold on both. In scan shift both ports carry the 100 MHz scan clock.
+
+The insertion delay is the arrival at the register clock pins from the clock port. The mean
+is the one that the port budgets count from. Earliest and latest include the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Source
+   * - SS
+     - core_clk
+     - 324.9
+     - 387.4
+     - 491.1
+     - ``make loop-corners``, second full pass, runs/second_pass.rst
+   * - SS
+     - hclk
+     - 224.3
+     - 288.9
+     - 353.2
+     - ``make loop-corners``, second full pass, runs/second_pass.rst
+   * - TT
+     - core_clk
+     - 234.9
+     - 281.0
+     - 368.8
+     - ``make loop-corners``, second full pass, runs/second_pass.rst
+   * - TT
+     - hclk
+     - 162.5
+     - 209.1
+     - 259.3
+     - ``make loop-corners``, second full pass, runs/second_pass.rst
+   * - FF
+     - core_clk
+     - 184.6
+     - 221.4
+     - 300.7
+     - ``make loop-corners``, second full pass, runs/second_pass.rst
+   * - FF
+     - hclk
+     - 127.0
+     - 163.5
+     - 205.6
+     - ``make loop-corners``, second full pass, runs/second_pass.rst
+
+The latest ``core_clk`` arrival is one register of the fill (``u_fill.write_data1[0]``) that
+sits 63 um from its leaf buffer. It is an open item of the sign-off, and so is the port skew of
+74.2 ps at SS against the limit of 50 ps. Both are expected to move in the release run.
+
+The Liberty models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
+on each clock pin, and their arcs count from the clock pin. OpenSTA applies that delay only on
+a propagated clock. With an ideal clock at the SoC, the model's insertion delay is dropped and
+every port of the block is timed wrong by that delay (up to about 400 ps at SS).
+
+Resets
+------
+
+Each domain has its own active-low reset, and no order between them is required. Each may be
+asserted at any time, alone or with the other, and must be released synchronously to its own
+clock by the SoC's reset controller. An access in the first cycle after release is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+     - What keeps its value
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - frame control, scheduler, fill, stepper, window and lane valids, the packer and its FIFO,
+       the core side of the configuration handshake. The active configuration is marked
+       invalid and any frame ends at once.
+     - tile buffer, mesh RAM, datapath registers, the contents of the active configuration
+   * - ``ahb_hresetn``
+     - 4 ``hclk`` cycles
+     - the AHB slave's transfer state and the pending flag, which cancels a commit that the core
+       has not been granted yet
+     - configuration registers and pending snapshot. A copy already granted completes whole.
+
+Both minimum lengths let the other domain's two-flop synchronizer see the reset (8 ns and
+10 ns against 2.5 ns and 1.0 ns). While a domain is in reset its handshake outputs are
+inactive, so no port accepts a transfer.
+
+``core_rst_n`` must also be the ARESETn of the NoC port that serves ``m_axi_*`` and the reset
+of the stream partner on ``m_axis_*``, because a core reset drops the read bursts still
+outstanding at both ends. After both resets, or after an AHB reset followed by a core reset,
+there is no valid configuration, and a frame start is dropped until software commits again.
+The configuration registers have no reset, so at power-up software writes every one of them
+before the first commit.
+
+Port budgets and timing at the boundary
+---------------------------------------
+
+The SDC gives each interface an input and output delay that counts from the mean clock arrival
+at our registers. The SoC must therefore clock its partner registers at that mean arrival (for
+``core_clk`` 387 ps after the clock port at SS, above). Inputs are driven by
+``BUFx2_ASAP7_75t_L`` and outputs load 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay, max / min (ps)
+     - Output delay, max / min (ps)
+   * - AXI4 read master
+     - core_clk
+     - 450 / 0
+     - 450 / 0
+   * - AXI4-Stream out
+     - core_clk
+     - 400 / 0
+     - 400 / 0
+   * - sideband, ``core_rst_n``
+     - core_clk
+     - 500 / 0
+     - 500 / 0
+   * - AHB-Lite, ``ahb_hresetn``
+     - hclk
+     - 1000 / 0
+     - 1000 / 0
+   * - scan, functional mode
+     - chains 0 to 13 core_clk, 14 and 15 hclk
+     - 500 / 0
+     - 500 / 0
+   * - scan, shift mode
+     - as above, at 10 ns
+     - 4000 / 0
+     - 4000 / 0
+
+``ahb_hwdata[0]`` reaches ``ahb_hreadyout`` through logic only, because a write of
+``CTRL.COMMIT`` during a copy stalls its own data phase. The path takes about 230 to 260 ps at
+SS with a 5 fF load, inside the 425 ps that the two AHB budgets and the setup uncertainty
+leave in a 2.5 ns cycle.
+
+The table below gives each probed port's timing on the flat block as ``make views-read``
+measured it, against the clock edge at the block's clock port with no derate or uncertainty.
+Setup and hold times are for inputs, and latest and earliest delays for outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - SS setup or latest (ps)
+     - SS hold or earliest (ps)
+     - FF setup or latest (ps)
+     - FF hold or earliest (ps)
+     - Source
+   * - ``m_axi_rvalid`` in
+     - 91.0
+     - 148.8
+     - 66.3
+     - 82.5
+     - ``make views-read``, second full pass, runs/second_pass.rst
+   * - ``m_axi_arvalid`` out
+     - 625.3
+     - 594.3
+     - 365.5
+     - 355.8
+     - ``make views-read``, second full pass, runs/second_pass.rst
+   * - ``m_axis_tready`` in
+     - 118.2
+     - 221.3
+     - 40.9
+     - 147.3
+     - ``make views-read``, second full pass, runs/second_pass.rst
+   * - ``m_axis_tvalid`` out
+     - 489.1
+     - 465.0
+     - 282.3
+     - 271.3
+     - ``make views-read``, second full pass, runs/second_pass.rst
+   * - ``sb_frame_start`` in
+     - -84.8
+     - 215.0
+     - -71.3
+     - 139.7
+     - ``make views-read``, second full pass, runs/second_pass.rst
+   * - ``sb_frame_done`` out
+     - 625.2
+     - 596.7
+     - 349.1
+     - 340.6
+     - ``make views-read``, second full pass, runs/second_pass.rst
+   * - ``ahb_htrans[1]`` in
+     - 136.2
+     - 105.5
+     - 40.2
+     - 79.3
+     - ``make views-read``, second full pass, runs/second_pass.rst
+   * - ``ahb_hreadyout`` out
+     - 772.9
+     - 397.4
+     - 393.2
+     - 226.4
+     - ``make views-read``, second full pass, runs/second_pass.rst
+
+On the Liberty models the input setup and hold times equal these exactly. The latest output
+delays are 6 to 13 ps later than the block's, which is on the safe side. The models have only
+one clock-to-output arc for each output, the latest, so their earliest output delay is too late
+by 13 to 31 ps on the ``core_clk`` outputs and by 163 ps (FF) to 333 ps (SS) on
+``ahb_hreadyout``. Hold at the SoC's registers that capture our outputs must therefore be
+judged on the earliest delays above, or on flat timing with ``wrp.v`` and the SPEF, never on
+the models alone. The models also leave out the 5% derates and the 10% on the SRAMs, which the
+SoC applies in its own analysis.
+
+Stepper loop
+------------
+
+The loop of the stepper (its add, the window fit and the hold select) must close in one
+``core_clk`` cycle. Its worst paths, from ``make loop-corners`` on the extracted parasitics of
+the sign-off, are below. Both ends are stepper registers, so the loop does not depend on how
+the SoC clocks or loads the block. The scan hop into each register's SI pin is left out,
+because the chain carries no loop traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack (ps)
+     - Hold slack (ps)
+     - Worst setup path
+     - Source
+   * - SS
+     - 41.4
+     - 95.9
+     - ``u_stepper.cur_negative`` to the enable of ``u_stepper.u_coord_gate``, 12 stages
+     - ``make loop-corners``, second full pass, runs/second_pass.rst
+   * - TT
+     - 314.8
+     - 62.9
+     - the same
+     - ``make loop-corners``, second full pass, runs/second_pass.rst
+   * - FF
+     - 467.4
+     - 46.4
+     - the same
+     - ``make loop-corners``, second full pass, runs/second_pass.rst
+
+The worst hold path at every corner is ``u_stepper.cur_served[1]`` back to its own D pin
+through two cells.
+
+Scan
+----
+
+Scan covers every flop in 16 chains, none of which crosses a domain, so no chain needs a lockup
+latch. The scan ports sit at the west end of the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Source
+   * - 0 to 13
+     - ``core_clk``
+     - 583 (chains 0, 3, 7, 10) or 584
+     - ``make scan-shift``, second full pass, runs/second_pass.rst
+   * - 14 and 15
+     - ``hclk``
+     - 570 (14), 571 (15)
+     - ``make scan-shift``, second full pass, runs/second_pass.rst
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The ASAP7 scan flop has only an
+inverted output, so every stage inverts, and a chain with an odd number of flops returns its
+input inverted. The pattern generator needs the final netlist for this. The chain order
+follows the layout and is rebuilt in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - ``core_clk`` 1.0 GHz, ``hclk`` 400 MHz
+   * - scan shift
+     - 1
+     - 1
+     - both ports 100 MHz
+   * - scan capture
+     - 1
+     - 0
+     - as the tester applies them
+
+The sign-off times the functional and the shift modes. Capture with ``scan_mode`` high is not
+timed as a mode of its own, so we expect capture pulses at the scan clock's rate.
+``scan_en`` high shifts every chain and opens every clock gate. ``scan_mode`` high keeps each
+domain's reset from crossing to the other domain and from opening clock gates, so capture stays
+inside one domain. Both are held by case analysis in each mode, so no path from them is timed.
+The SoC must therefore change them only while the clocks are stopped, or allow them a full scan
+clock period (10 ns) to settle.
+
+Throughput
+----------
+
+On the reference frame of the specification, with read data returned one beat a cycle after 64
+cycles and the stream never stalled, the block averages 0.9349 pixels per lane per cycle (bench
+run ``workload``, full sign-off run of the second full pass, runs/second_pass.rst). With four
+lanes this is 3.74 pixels a cycle, or 3.74 Gpixel/s at 1 GHz. A 512 x 256 eye of the reference
+frame takes 35,050 cycles (35.05 us), so both eyes take 70.1 us. The NoC must return read data
+at one 256-bit beat a cycle for this rate, and the compositor must take a 128-bit beat whenever
+one is offered.
+
+Estimates
+---------
+
+The SRAM macros (``fakeregfile_128x64`` and ``fakeram_256x128``) have only a typical Liberty
+view, which the flow and the sign-off use at every corner with twice the derate of the other
+cells. These figures rest on it and are estimates:
+
+* every timing path into or out of a tile-buffer bank or the mesh RAM, at SS and FF, and the
+  arcs of the Liberty models that such paths set;
+* the power of the block, since the macros have no characterized power view;
+* the static drop, in which each bank draws the specification's 1.5 mW for analysis and the
+  mesh RAM 3 mW.
+
+The stepper loop does not pass through a macro. The SoC's own analysis should keep the 10%
+derate on the macros' paths until characterized views exist.
