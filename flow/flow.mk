@@ -48,8 +48,9 @@ FLOW_INPUTS_eco       := flow/tcl/eco.tcl
 FLOW_SETTINGS_synth := $(FLOW_DONT_USE_SYNTH) $(FLOW_RTL)
 FLOW_SETTINGS_rest  := $(FLOW_DONT_USE_KIT)
 
-# ECO margins in ps, and the detailed router's passes
-FLOW_SETTINGS_eco   := WRP_ECO_SETUP_MARGIN=10 WRP_ECO_HOLD_MARGIN=5 WRP_ECO_ROUTE_PASSES=5
+# ECO margins in ps, and the detailed router's passes. The full route needed seven
+# passes on the third pass, and the ECO's first route started from 1,121 markers.
+FLOW_SETTINGS_eco   := WRP_ECO_SETUP_MARGIN=10 WRP_ECO_HOLD_MARGIN=5 WRP_ECO_ROUTE_PASSES=20
 
 # A key file is rewritten only when its content changes, so make's date test
 # on it follows content. $(1) stage, $(2) stage before, $(3) settings

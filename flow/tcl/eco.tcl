@@ -21,6 +21,9 @@ report_tns
 
 # Cells before the change
 set block [ord::get_db_block]
+proc wrp_eco_dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -67,6 +70,36 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Nets of the neighbours too
+# On the third pass the router stopped with DRT-1231 on an untouched register's
+# scan pin beside a new cell, so every net of a cell within 3 um of a changed
+# cell is routed again as well.
+set margin [wrp_eco_dbu 3.0]
+set boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set changed [$net getName] $net
+                }
+            }
+            break
+        }
+    }
+}
+
 foreach name [dict keys $before] {
     if {![string match FILLER* $name] && [$block findInst $name] eq "NULL"} {
         utl::info FLW 960 "removed by the ECO: $name"
