@@ -28,7 +28,9 @@ FLOW_DONT_USE_KIT   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
 	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE_KIT) SDF*
 
-FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# ORFS lists a stage's steps (do-place and the like) as goals with no order
+# between them, so its make must run serially even when ours runs with -j.
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) WRP_ROOT=$(CURDIR) \
 	NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(abspath $(FLOW_RTL))"
 
