@@ -119,3 +119,23 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - 384 deck markers in 16 rules
      - 10,303 placed
      - :doc:`second_pass`
+   * - south-west corner trials: hclk region moved east (A) or removed (B)
+     - RTL of 1eb49fe, flow then uncommitted
+     - A placement; B global route
+     - A +7.05, B +2.92 (placement); B +28.8 after global-route repair
+     - 0
+     - B +13.0 after the tree
+     - B 0 after 6 extra iterations, 27.6% usage
+     - not run
+     - 8,954 synthesized
+     - :doc:`corner_placement`
+   * - third full pass: eye select copies, no hclk region, far clock sinks, five-row stacks
+     - RTL of 1eb49fe, flow of 1564897, sign-off of 326ba7c
+     - GDS; signoff run in both modes; ECO stopped (DRT-1231)
+     - +14.2 (signoff, SS, func)
+     - 0
+     - +10.3 (signoff, FF)
+     - 0 after 4 extra iterations; 0 detailed-route markers after seven passes
+     - passes
+     - 10,226 (signoff)
+     - :doc:`third_pass`

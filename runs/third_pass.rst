@@ -102,3 +102,94 @@ where the second lies against the changed cells. Routing the neighbours again di
 ``make eco`` and is out of ``make signoff`` (326ba7c). Still untried: destroying every signal
 wire and routing from the guides, which the closing notes of the sign-off tool give as the way
 past DRT-1231.
+
+Sign-off
+--------
+
+The third ``make signoff`` (326ba7c, 30.7 minutes for the checks, the sign-off run and the views)
+ran ``signoff run`` in both modes on the final stage's database. The verdict was SIGNOFF FAIL
+with 22 checks passing. Routing, DRC, LVS, slack and electrical failed only on their stale
+pending rows, which said "nothing fails under the pending row: remove the row". Those rows are
+removed (ec82b04). One miss is real:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.060341 ns (at most 0.05), u_cfg_sync.rdata_part_reg[15]$_DFF_P_/CLK
+        at 0.4311, mean 0.3708; 4 of 730 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second pass
+     - Third pass
+   * - routing
+     - 1,286 router markers
+     - 0 violations, 0 opens of 76,754 nets, 0 shorts
+   * - DRC (258 rules)
+     - 384 markers in 16 rules
+     - passes
+   * - LVS (traced, no deck)
+     - 56 shorts
+     - 0 shorts, 0 opens of 76,756 nets
+   * - setup, SS, func
+     - -131.3 ps (60 endpoints)
+     - +14.2 ps (``m_axi_rdata[194]`` to ``u_fill.write_data3[32]``)
+   * - hold, FF, func
+     - +5.9 ps
+     - +10.3 ps (``gen_lane[0].u_lane.s2_upper[17]`` to ``u_window`` scan input)
+   * - slew, SS
+     - 317 pins over 0.32 ns, worst 0.606 ns
+     - 0 pins over, worst 0.307 ns
+   * - clock-pin slew, TT
+     - 121.8 ps, 1 pin over 60 ps
+     - 46.2 ps, 0 pins over
+   * - port skew, core_clk, SS / TT / FF
+     - 74.2 / 65.9 / 61.6 ps
+     - 60.3 / 44.1 / 35.7 ps (limit 50)
+   * - IR drop, VDD / VSS
+     - 0.87% / 0.90%
+     - 1.62% / 1.64% (limit 2%)
+   * - power (workload, SS)
+     - 86.2 mW
+     - 85.3 mW
+
+The IR drop rose with the five-row power stacks (fewer cuts from M5 to M8) and stays under the
+2% limit. The four registers over the port skew limit are ``u_cfg_sync.rdata_part_reg``, the
+mesh read word held for the AHB side. Their clock comes through the capture clock gate
+``u_cfg_sync.u_capture_gate``, whose branch arrives 60 ps after the registers' mean at SS. The
+clock-tree stage balances gated branches only coarsely. We did not fix this branch in this pass.
+
+The project's own checks passed in the same run: the four-state reset check, the targets on the
+final database (55.35% starting utilization, die 187.11 x 125.28 um, SLVT 10.6% of 76,278 cells,
+16 chains holding all 9,321 scan flops), the scan shift simulation and its self-test (both
+broken databases failed). ``make loop-corners`` read the stepper loop on sign-off's extraction:
+
+.. code-block:: text
+
+   corner check  slack (ps)  stages  start -> end
+   SS     setup        59.9      11  u_stepper.cur_served[1]$_SDFF_PP0_ -> u_stepper.u_coord_gate.u_icg/ENA
+   SS     hold         55.2       3  u_stepper.cur_fits[7]$_DFF_P_ -> u_stepper.cur_served[3]$_SDFF_PP0_/D
+   TT     setup       332.0      11  u_stepper.cur_served[1]$_SDFF_PP0_ -> u_stepper.u_coord_gate.u_icg/ENA
+   TT     hold         37.1       3  u_stepper.cur_fits[7]$_DFF_P_ -> u_stepper.cur_served[3]$_SDFF_PP0_/D
+   FF     setup       487.2      11  u_stepper.cur_served[1]$_SDFF_PP0_ -> u_stepper.u_coord_gate.u_icg/ENA
+   FF     hold         25.8       3  u_stepper.cur_fits[7]$_DFF_P_ -> u_stepper.cur_served[3]$_SDFF_PP0_/D
+
+   corner clock      earliest      mean    latest
+   SS     core_clk      310.1     370.8     458.9
+   TT     core_clk      227.5     269.8     334.5
+   FF     core_clk      178.9     213.4     265.2
+
+The loop figures are for its functional endpoints (D and clock-gate enable). The hand-off views
+(``make views``) were built from the same database, and ``make views-read`` found the models'
+input arcs equal to the block's and their latest output arcs 6 to 14 ps later. Their earliest
+output arcs are later than the block's (``ahb_hreadyout`` by 262.6 ps at SS), so hold at the
+SoC's inputs must be read from the flat figures (doc/integration.rst).
+
+Not done in this pass
+---------------------
+
+* The timing ECO, which stops in detailed routing (above).
+* The port skew of the capture gate's branch.
+* doc/integration.rst still gives the second pass's figures.
+* ``runs/signoff.csv`` is renewed from a ``--record`` run on this database, in the same clone.

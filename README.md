@@ -13,47 +13,84 @@ more SRAM holds the mesh.
 
 ## Status
 
-The design is **not signed off**. The second full pass (runs/second_pass.rst) is one
-`make signoff` in a fresh clone of commit 5315059 with an empty build folder: synthesis to
-GDS, the project's own checks and a full `signoff run` in both modes, in 166.6 minutes.
-SIGNOFF FAIL, with 20 checks passed, IR drop and hold now among them. Every miss is in
-`signoff/pending` with its figure. Routing, DRC, LVS and most slew misses lie in one patch on
-the hclk region's west edge, where cells pile up on both sides of the region's boundary.
-Setup misses by 131.3 ps through one weak buffer on `u_frame.frame_eye`'s fanout, and one
-clock pin of the fill sits 63 um from its leaf buffer. The timing ECO stage (`make eco`) is
-written and reached -10.4 ps in the flow's estimate on this pass's database, but its routing was not
-run to the end.
+The design is **not signed off**. One check of the sign-off remains open: port skew at SS, 60.3
+ps against 50 ps, on the four registers of `u_cfg_sync.rdata_part_reg` behind one clock gate.
+Routing, DRC, LVS, setup, hold, slew, clock-pin slew and IR drop pass. The figures come from
+the third full pass (runs/third_pass.rst): a fresh clone of 1564897 beside the checkout, with an
+empty build folder, ran `make signoff` from synthesis to GDS. Its timing ECO stopped in detailed
+routing (DRT-1231 on an untouched scan pin), so from 326ba7c the checks, the views and the
+sign-off run read the final stage's database, and `make signoff` in the same clone ran only
+those. The verdict was SIGNOFF FAIL, with 22 checks passed and five failing only on stale rows
+of `signoff/pending`, which are now removed. `runs/signoff.csv` comes from a `--record` run on
+the same database.
 
 **RTL freeze.** The RTL of 01984d9 is frozen, with the outline die 187.11 x 125.28 um
 (23,441 um2, ratio 1.49, about 3:2), core 184.95 x 123.12 um, sized at 56.0% starting
 utilization on the first synthesis (55.0% on the frozen netlist). From now on an RTL change
 needs a reason from a report, a review or a failing test, written in its commit. The first full
-pass asked for no RTL change: its misses are physical.
+pass asked for no RTL change: its misses are physical. The second pass's setup miss through
+`u_frame.frame_eye` did (1eb49fe): eight copies of the eye select register now share its 166
+multiplexers, with no change of function.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| reference frame throughput | at least 0.8 pixels per lane per cycle | 0.9349 | full signoff run, second pass |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 16 of 16; coverage passed; mutants 100%, control 95% | full signoff run, second pass; coverage in CI |
-| gate-level bench, equiv, rtl, crossings, structure | pass | pass | full signoff run, second pass |
-| placed cells | about 50,000 (ceiling 100,000) | 70,734 synthesized; 76,594 cells in the final database | targets check, second pass |
-| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.494), 55.03% | targets check, second pass |
-| SLVT share | at most 35% of cells | 11.7% of the final cells | targets check, second pass |
-| scan | 16 chains through every flop | 16 chains, 9,313 flops, shift simulation passes, fails on broken chains | `make scan-shift scan-shift-selftest`, second pass |
-| setup, hold (extracted, 5% OCV) | met at SS and FF, both modes | setup -131.3 ps (60 endpoints); hold +5.9 ps | full signoff run, second pass |
-| stepper loop | one 1.0 ns cycle | setup +41.4 ps SS, +480.4 ps FF; hold +39.9, +13.9 ps | `make loop-final`, second pass |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 1 pin at 121.8 ps; 74.2 ps | full signoff run, second pass |
-| routing, DRC, LVS | clean | 1,286 router markers, 384 deck markers in 16 rules, 56 shorts, in one patch | full signoff run, second pass |
-| IR drop | 2% | 0.87% VDD, 0.90% VSS | full signoff run, second pass |
-| power | reported | 86.2 mW (macros at their stated power, an estimate) | full signoff run, second pass |
+| reference frame throughput | at least 0.8 pixels per lane per cycle | 0.9349 | full signoff run, third pass |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 16 of 16; lines 100%, branches 98.7%; mutants 30 of 30, control 19 of 20 | full signoff run, third pass |
+| gate-level bench, equiv, rtl, crossings, structure | pass | pass (gate level 24 of 24) | full signoff run, third pass |
+| placed cells | about 50,000 (ceiling 100,000) | 71,403 synthesized; 76,278 cells in the final database | targets check, third pass |
+| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.494), 55.35% | targets check, third pass |
+| SLVT share | at most 35% of cells | 10.6% of the final cells | targets check, third pass |
+| scan | 16 chains through every flop | 16 chains, 9,321 flops, shift simulation passes, fails on broken chains | `make scan-shift scan-shift-selftest`, third pass |
+| setup, hold (extracted, 5% OCV) | met at SS and FF, both modes | setup +14.2 ps; hold +10.3 ps | full signoff run, third pass |
+| stepper loop | one 1.0 ns cycle | setup +59.9 ps SS, +332.0 TT, +487.2 FF; hold +55.2, +37.1, +25.8 ps | `make loop-corners`, third pass |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 46.2 ps; **60.3 ps at SS** (4 of 730 port registers), 44.1 TT, 35.7 FF | full signoff run, third pass |
+| routing, DRC, LVS | clean | 0 violations, 0 opens, 0 shorts; DRC passes; LVS (traced) 0 shorts, 0 opens | full signoff run, third pass |
+| slew, capacitance | 0.32 ns, Liberty | 0 pins over (worst 0.307 ns at SS) | full signoff run, third pass |
+| IR drop | 2% | 1.62% VDD, 1.64% VSS | full signoff run, third pass |
+| power | reported | 85.3 mW (macros at their stated power, an estimate) | full signoff run, third pass |
 
 The block is flat, so flat timing across a hierarchy does not apply to it. The SDC sets no
 clock-path slew limit, so no own clock-slew script is needed; signoff's clocks check measures
-the 60 ps target. `make signoff` rebuilds every stage from a clean checkout, then runs the
-four-state check, the targets check, the scan shift simulation and its self-test, the loop
-report, the layout picture and the full `signoff run`. The second pass did all of this in one
-run of the flow of 5315059. Since 5e520a3 `make signoff` also runs the timing ECO stage
-after the final stage, and the checks and sign-off read the ECO's database
-(`build/flow/results/asap7/wrp/eco`); no full run has been made with that stage yet.
+the 60 ps target. `make signoff` rebuilds every stage from a clean checkout, then runs the four-state check, the
+targets check, the scan shift simulation and its self-test, the loop report, the layout picture,
+the full `signoff run` and the hand-off views. The timing ECO stage (`make eco`) is written but
+is not part of `make signoff`: on the third pass its detailed route stopped twice with DRT-1231.
+
+## Hand-off views
+
+`make views` writes the views into `build/views` from the signed database (`VIEWS_ODB`, by
+default the final stage's `6_final.odb`) and the sign-off run's parasitics (`VIEWS_SPEF_DIR`, by
+default `build/signoff/full/parasitics`). None is committed. `make signoff` builds them after
+the sign-off run.
+
+| view | file | made by |
+|---|---|---|
+| layout | `wrp.gds` | copy of the final GDS |
+| abstract | `wrp.lef` | `write_abstract_lef -bloat_occupied_layers`, VDD and VSS pins on M9 (checked) |
+| netlist | `wrp.v` | `write_verilog` without fill, decap and tap cells or supplies |
+| netlist with supplies | `wrp_pg.v` | `write_verilog -include_pwr_gnd`, every cell, for LVS |
+| timing models | `wrp_SS.lib`, `wrp_FF.lib` | `write_timing_model`, one session a corner, that corner's Liberty and SPEF, functional SDC without `set_driving_cell` |
+| parasitics | `wrp_SS.spef`, `wrp_FF.spef` | the sign-off extraction |
+| constraints | `wrp_func.sdc`, `wrp_shift.sdc` | each mode's SDC read on the layout, then `write_sdc` |
+
+`make views-read` times a few ports on the abstract and models against the flat block
+(`build/views/read.rpt`). `make loop-corners` writes the stepper loop and the clock arrival at
+SS, TT and FF (`build/views/loop.rpt`). doc/integration.rst holds the integration notes; its
+layout figures are still the second pass's.
+
+## Reference model and testbench
+
+`make model-check` runs the model's self-checks and then the same checks against a deliberately
+wrong model, which must fail. `make model` prints the throughput estimate of the reference frame
+and writes the test cases into `tests/cases`, and `make cases-check` fails if the committed
+cases differ from what the model writes now. The self-checking testbench (`tb/wrp_tb.sv`, top
+`wrp_tb`) runs through the sign-off: `make bench-signoff` builds it with Verilator and runs the
+twelve runs listed in design.json. Each run compares every stream beat with the model's expected
+stream and checks the AXI, sideband, AHB and reset rules of the interface specification. The
+`workload` run also measures pixels per lane per cycle (at least 0.8). The same command runs
+coverage and mutants. The full `signoff run` repeats the bench on the synthesized and final
+netlists, and `make xcheck` and `make scan-shift` run the four-state reset check and the scan
+shift simulation.
 
 ## Layout of the repository
 
@@ -80,9 +117,12 @@ missing.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test command: `make ci` |
+| `bash .ci/run` | the CI test command: `make -j 8 ci` without ORFS's stage reports (runs/ci_time.rst) |
 | `make ci` | model checks, case freshness, lint, four-state reset check and its failing self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check and its failing self-test, `signoff run --early` on the placed database |
 | `make model` | the throughput estimate and the test cases |
-| `make synth floorplan place cts route final eco` | the flow stage by stage, each rerun when its inputs' content changes; `eco` is the timing ECO on the routed database |
+| `make synth floorplan place cts route final eco` | the flow stage by stage, each rerun when its inputs' content changes; `eco` is the timing ECO on the routed database, outside `make signoff` |
+| `make flow-heat` | cell density and estimated congestion of the south-west corner after global route |
+| `make unit-size` | cells and area by unit from a hierarchical synthesis (doc/spec.rst) |
+| `make views`, `make views-read`, `make loop-corners` | hand-off views, their consistency read, the stepper loop at SS, TT and FF |
 | `make loop-place`, `make loop-final` | the stepper loop's worst paths at the slow and fast corners |
-| `make signoff` | every stage to GDS, the project's own checks, then the full sign-off run |
+| `make signoff` | every stage to GDS, the project's own checks, the full sign-off run, then the views |
