@@ -8,16 +8,18 @@ instance. This page gives what the SoC needs to place, supply, clock, reset, tim
 Ports and registers are specified in the interface specification, and formats and reset
 behaviour in the specification.
 
-The block is not signed off yet. Every figure below that was read from a layout comes from the
-second pass's database (second full pass, runs/second_pass.rst) and names it in its source
-column, so that it can be replaced by the release run's figure. Figures that name no run are
-fixed by the floorplan and the constraints.
+The block is not signed off yet, because the port skew of ``core_clk`` at SS is still over its
+limit (see Clocks). Every figure below that was read from a layout comes from the final stage's
+database of the third pass (third full pass, runs/third_pass.rst) and names it in its source
+column. A figure that could not be read again on that database says so where it stands.
+Figures that name no run are fixed by the floorplan and the constraints.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the signed database (``VIEWS_ODB``,
-by default the timing ECO's ``6_final.odb``) and the parasitics of the sign-off extraction
+by default the final stage's ``6_final.odb``, since the timing ECO is no longer part of
+``make signoff``) and the parasitics of the sign-off extraction
 (``VIEWS_SPEF_DIR``). The Liberty models are written one corner a session from the
 sign-off's functional constraints, and each mode's SDC view is read with SS and FF loaded
 together.
@@ -79,31 +81,31 @@ on M1 to M9, and the SoC routes nothing over the block.
      - ``m_axi_*``
      - y 1.39 to 39.12 (below the mesh RAM)
      - 318, about 0.12 um apart
-     - second full pass, runs/second_pass.rst
+     - third full pass, runs/third_pass.rst
    * - east
      - M4
      - ``m_axis_*``
-     - y 1.39 to 124.46
-     - 135, about 0.92 um apart
-     - second full pass, runs/second_pass.rst
+     - y 1.39 to 117.26
+     - 135, about 0.86 um apart
+     - third full pass, runs/third_pass.rst
    * - south
      - M5
      - ``scan_*``, ``sb_*``, ``core_rst_n``
      - x 1.25 to 21.94
      - 39, 0.54 um apart
-     - second full pass, runs/second_pass.rst
+     - third full pass, runs/third_pass.rst
    * - south
      - M5
      - ``core_clk``
      - x 23.38
      - 1
-     - second full pass, runs/second_pass.rst
+     - third full pass, runs/third_pass.rst
    * - south
      - M5
      - ``ahb_*``, ``hclk``
      - x 28.03 to 58.22
      - 90, 0.34 um apart
-     - second full pass, runs/second_pass.rst
+     - third full pass, runs/third_pass.rst
    * - north
      -
      - none
@@ -126,6 +128,8 @@ Supply
 
 The block has one supply pair, VDD (0.63 V at SS) and VSS. Its supply pins are the vertical
 M9 straps of its grid, 1.6 um wide and 10.8 um apart for each net, from y 1.071 to 124.209 um.
+The straps below were read from the abstract (M9) and the final database (M8) of the third full
+pass (runs/third_pass.rst).
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +168,12 @@ because our drop analysis holds each strap at the supply over its whole length. 
 only at its two ends adds the drop along 123 um of a 1.6 um M9 line, which no analysis of
 ours covers.
 
-The specification's static drop is 2% per rail, and the drops of the two levels add. We take
-1.0% of it for the block and leave 1.0% (6.3 mV at 0.63 V) for the SoC's grid from its bumps
-to our M9 straps.
+The specification's static drop is 2% per rail, and the drops of the two levels add. We took
+1.0% of it for the block and left 1.0% (6.3 mV at 0.63 V) for the SoC's grid from its bumps to
+our M9 straps. The third pass no longer fits that share. Its grid keeps five rows of cuts in the
+M5 to M8 stacks, and the block alone drops 1.62% on VDD and 1.64% on VSS, which passes the 2%
+of our own sign-off but leaves the SoC only 0.36% (2.3 mV) on VSS. Until the block's grid is
+changed or the SoC agrees to that smaller share, the split between the levels is open.
 
 .. list-table::
    :header-rows: 1
@@ -175,14 +182,14 @@ to our M9 straps.
      - Value
      - Source
    * - static drop of the block, VDD
-     - 0.87%
-     - signoff ``ir``, second full pass, runs/second_pass.rst (estimate, see below)
+     - 1.62% (10.2 mV)
+     - signoff ``ir``, third full pass, runs/third_pass.rst (estimate, see below)
    * - static drop of the block, VSS
-     - 0.90% (5.7 mV)
-     - signoff ``ir``, second full pass, runs/second_pass.rst (estimate)
+     - 1.64% (10.3 mV)
+     - signoff ``ir``, third full pass, runs/third_pass.rst (estimate)
    * - power at SS on the reference workload
-     - 86.2 mW
-     - signoff ``power``, second full pass, runs/second_pass.rst (estimate)
+     - 85.3 mW
+     - signoff ``power``, third full pass, runs/third_pass.rst (estimate)
 
 Clocks
 ------
@@ -206,49 +213,52 @@ is the one that the port budgets count from. Earliest and latest include the 5% 
      - Source
    * - SS
      - core_clk
-     - 324.9
-     - 387.4
-     - 491.1
-     - ``make loop-corners``, second full pass, runs/second_pass.rst
+     - 310.1
+     - 370.8
+     - 458.9
+     - ``make loop-corners``, third full pass, runs/third_pass.rst
    * - SS
      - hclk
-     - 224.3
-     - 288.9
-     - 353.2
-     - ``make loop-corners``, second full pass, runs/second_pass.rst
+     - 215.0
+     - 247.4
+     - 282.4
+     - ``make loop-corners``, third full pass, runs/third_pass.rst
    * - TT
      - core_clk
-     - 234.9
-     - 281.0
-     - 368.8
-     - ``make loop-corners``, second full pass, runs/second_pass.rst
+     - 227.5
+     - 269.8
+     - 334.5
+     - ``make loop-corners``, third full pass, runs/third_pass.rst
    * - TT
      - hclk
-     - 162.5
-     - 209.1
-     - 259.3
-     - ``make loop-corners``, second full pass, runs/second_pass.rst
+     - 156.0
+     - 179.7
+     - 204.3
+     - ``make loop-corners``, third full pass, runs/third_pass.rst
    * - FF
      - core_clk
-     - 184.6
-     - 221.4
-     - 300.7
-     - ``make loop-corners``, second full pass, runs/second_pass.rst
+     - 178.9
+     - 213.4
+     - 265.2
+     - ``make loop-corners``, third full pass, runs/third_pass.rst
    * - FF
      - hclk
-     - 127.0
-     - 163.5
-     - 205.6
-     - ``make loop-corners``, second full pass, runs/second_pass.rst
+     - 122.3
+     - 140.7
+     - 159.6
+     - ``make loop-corners``, third full pass, runs/third_pass.rst
 
-The latest ``core_clk`` arrival is one register of the fill (``u_fill.write_data1[0]``) that
-sits 63 um from its leaf buffer. It is an open item of the sign-off, and so is the port skew of
-74.2 ps at SS against the limit of 50 ps. Both are expected to move in the release run.
+The latest rising ``core_clk`` arrival is ``u_stepper.offset3_u[31]`` at every corner. The
+sign-off's port skew of ``core_clk`` is 60.3 ps at SS against the limit of 50 ps, 44.1 ps at TT
+and 35.7 ps at FF. Four of the 730 port registers are over at SS, all of them
+``u_cfg_sync.rdata_part_reg`` behind the capture clock gate ``u_cfg_sync.u_capture_gate``, whose
+branch arrives about 60 ps after the mean. This is the open item of the sign-off. The port skew
+of ``hclk`` is 16.3 ps at SS against its limit of 125 ps.
 
 The Liberty models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 on each clock pin, and their arcs count from the clock pin. OpenSTA applies that delay only on
 a propagated clock. With an ideal clock at the SoC, the model's insertion delay is dropped and
-every port of the block is timed wrong by that delay (up to about 400 ps at SS).
+every port of the block is timed wrong by that delay (about 370 ps at SS for ``core_clk``).
 
 Resets
 ------
@@ -292,7 +302,7 @@ Port budgets and timing at the boundary
 
 The SDC gives each interface an input and output delay that counts from the mean clock arrival
 at our registers. The SoC must therefore clock its partner registers at that mean arrival (for
-``core_clk`` 387 ps after the clock port at SS, above). Inputs are driven by
+``core_clk`` 371 ps after the clock port at SS, above). Inputs are driven by
 ``BUFx2_ASAP7_75t_L`` and outputs load 5 fF.
 
 .. list-table::
@@ -328,9 +338,10 @@ at our registers. The SoC must therefore clock its partner registers at that mea
      - 4000 / 0
 
 ``ahb_hwdata[0]`` reaches ``ahb_hreadyout`` through logic only, because a write of
-``CTRL.COMMIT`` during a copy stalls its own data phase. The path takes about 230 to 260 ps at
-SS with a 5 fF load, inside the 425 ps that the two AHB budgets and the setup uncertainty
-leave in a 2.5 ns cycle.
+``CTRL.COMMIT`` during a copy stalls its own data phase. The two AHB budgets and the setup
+uncertainty leave this path 425 ps of the 2.5 ns cycle. On the second pass's layout it took
+about 230 to 260 ps at SS with a 5 fF load (second full pass, runs/second_pass.rst). It has not
+been measured on the third pass's database, and no third-pass figure is given for it here.
 
 The table below gives each probed port's timing on the flat block as ``make views-read``
 measured it, against the clock edge at the block's clock port with no derate or uncertainty.
@@ -346,58 +357,58 @@ Setup and hold times are for inputs, and latest and earliest delays for outputs.
      - FF hold or earliest (ps)
      - Source
    * - ``m_axi_rvalid`` in
-     - 91.0
-     - 148.8
-     - 66.3
-     - 82.5
-     - ``make views-read``, second full pass, runs/second_pass.rst
-   * - ``m_axi_arvalid`` out
-     - 625.3
-     - 594.3
-     - 365.5
-     - 355.8
-     - ``make views-read``, second full pass, runs/second_pass.rst
-   * - ``m_axis_tready`` in
+     - 59.4
+     - 193.5
+     - 25.6
      - 118.2
-     - 221.3
-     - 40.9
-     - 147.3
-     - ``make views-read``, second full pass, runs/second_pass.rst
+     - ``make views-read``, third full pass, runs/third_pass.rst
+   * - ``m_axi_arvalid`` out
+     - 562.7
+     - 526.2
+     - 324.0
+     - 314.3
+     - ``make views-read``, third full pass, runs/third_pass.rst
+   * - ``m_axis_tready`` in
+     - 129.7
+     - 229.4
+     - 56.8
+     - 146.6
+     - ``make views-read``, third full pass, runs/third_pass.rst
    * - ``m_axis_tvalid`` out
-     - 489.1
-     - 465.0
-     - 282.3
-     - 271.3
-     - ``make views-read``, second full pass, runs/second_pass.rst
+     - 510.7
+     - 484.8
+     - 293.3
+     - 283.9
+     - ``make views-read``, third full pass, runs/third_pass.rst
    * - ``sb_frame_start`` in
-     - -84.8
-     - 215.0
-     - -71.3
-     - 139.7
-     - ``make views-read``, second full pass, runs/second_pass.rst
+     - -3.2
+     - 221.9
+     - -39.6
+     - 149.2
+     - ``make views-read``, third full pass, runs/third_pass.rst
    * - ``sb_frame_done`` out
-     - 625.2
-     - 596.7
-     - 349.1
-     - 340.6
-     - ``make views-read``, second full pass, runs/second_pass.rst
+     - 540.6
+     - 524.3
+     - 304.4
+     - 297.0
+     - ``make views-read``, third full pass, runs/third_pass.rst
    * - ``ahb_htrans[1]`` in
-     - 136.2
-     - 105.5
-     - 40.2
-     - 79.3
-     - ``make views-read``, second full pass, runs/second_pass.rst
+     - 89.0
+     - 68.1
+     - 30.6
+     - 55.0
+     - ``make views-read``, third full pass, runs/third_pass.rst
    * - ``ahb_hreadyout`` out
-     - 772.9
-     - 397.4
-     - 393.2
-     - 226.4
-     - ``make views-read``, second full pass, runs/second_pass.rst
+     - 669.9
+     - 410.6
+     - 376.9
+     - 229.4
+     - ``make views-read``, third full pass, runs/third_pass.rst
 
 On the Liberty models the input setup and hold times equal these exactly. The latest output
-delays are 6 to 13 ps later than the block's, which is on the safe side. The models have only
+delays are 6 to 14 ps later than the block's, which is on the safe side. The models have only
 one clock-to-output arc for each output, the latest, so their earliest output delay is too late
-by 13 to 31 ps on the ``core_clk`` outputs and by 163 ps (FF) to 333 ps (SS) on
+by 12 to 27 ps on the ``core_clk`` outputs and by 144 ps (FF) to 263 ps (SS) on
 ``ahb_hreadyout``. Hold at the SoC's registers that capture our outputs must therefore be
 judged on the earliest delays above, or on flat timing with ``wrp.v`` and the SPEF, never on
 the models alone. The models also leave out the 5% derates and the 10% on the SRAMs, which the
@@ -421,28 +432,28 @@ because the chain carries no loop traffic.
      - Worst setup path
      - Source
    * - SS
-     - 41.4
-     - 95.9
-     - ``u_stepper.cur_negative`` to the enable of ``u_stepper.u_coord_gate``, 12 stages
-     - ``make loop-corners``, second full pass, runs/second_pass.rst
+     - 59.9
+     - 55.2
+     - ``u_stepper.cur_served[1]`` to the enable of ``u_stepper.u_coord_gate``, 11 stages
+     - ``make loop-corners``, third full pass, runs/third_pass.rst
    * - TT
-     - 314.8
-     - 62.9
+     - 332.0
+     - 37.1
      - the same
-     - ``make loop-corners``, second full pass, runs/second_pass.rst
+     - ``make loop-corners``, third full pass, runs/third_pass.rst
    * - FF
-     - 467.4
-     - 46.4
+     - 487.2
+     - 25.8
      - the same
-     - ``make loop-corners``, second full pass, runs/second_pass.rst
+     - ``make loop-corners``, third full pass, runs/third_pass.rst
 
-The worst hold path at every corner is ``u_stepper.cur_served[1]`` back to its own D pin
-through two cells.
+The worst hold path at every corner runs from ``u_stepper.cur_fits[7]`` to the D pin of
+``u_stepper.cur_served[3]`` through three cells.
 
 Scan
 ----
 
-Scan covers every flop in 16 chains, none of which crosses a domain, so no chain needs a lockup
+Scan covers every flop (9,321) in 16 chains, none of which crosses a domain, so no chain needs a lockup
 latch. The scan ports sit at the west end of the south edge.
 
 .. list-table::
@@ -454,12 +465,12 @@ latch. The scan ports sit at the west end of the south edge.
      - Source
    * - 0 to 13
      - ``core_clk``
-     - 583 (chains 0, 3, 7, 10) or 584
-     - ``make scan-shift``, second full pass, runs/second_pass.rst
+     - 585 (chains 3, 6, 10, 13) or 584
+     - ``make targets-check`` and ``make scan-shift``, third full pass, runs/third_pass.rst
    * - 14 and 15
      - ``hclk``
      - 570 (14), 571 (15)
-     - ``make scan-shift``, second full pass, runs/second_pass.rst
+     - ``make targets-check`` and ``make scan-shift``, third full pass, runs/third_pass.rst
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The ASAP7 scan flop has only an
 inverted output, so every stage inverts, and a chain with an odd number of flops returns its
@@ -499,7 +510,7 @@ Throughput
 
 On the reference frame of the specification, with read data returned one beat a cycle after 64
 cycles and the stream never stalled, the block averages 0.9349 pixels per lane per cycle (bench
-run ``workload``, full sign-off run of the second full pass, runs/second_pass.rst). With four
+run ``workload``, full sign-off run of the third full pass, runs/third_pass.rst). With four
 lanes this is 3.74 pixels a cycle, or 3.74 Gpixel/s at 1 GHz. A 512 x 256 eye of the reference
 frame takes 35,050 cycles (35.05 us), so both eyes take 70.1 us. The NoC must return read data
 at one 256-bit beat a cycle for this rate, and the compositor must take a 128-bit beat whenever

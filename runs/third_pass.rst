@@ -191,5 +191,4 @@ Not done in this pass
 
 * The timing ECO, which stops in detailed routing (above).
 * The port skew of the capture gate's branch.
-* doc/integration.rst still gives the second pass's figures.
 * ``runs/signoff.csv`` is renewed from a ``--record`` run on this database, in the same clone.

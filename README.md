@@ -75,8 +75,8 @@ the sign-off run.
 
 `make views-read` times a few ports on the abstract and models against the flat block
 (`build/views/read.rpt`). `make loop-corners` writes the stepper loop and the clock arrival at
-SS, TT and FF (`build/views/loop.rpt`). doc/integration.rst holds the integration notes; its
-layout figures are still the second pass's.
+SS, TT and FF (`build/views/loop.rpt`). doc/integration.rst holds the integration notes, with the third pass's
+figures.
 
 ## Reference model and testbench
 
