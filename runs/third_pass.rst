@@ -191,4 +191,13 @@ Not done in this pass
 
 * The timing ECO, which stops in detailed routing (above).
 * The port skew of the capture gate's branch.
-* ``runs/signoff.csv`` is renewed from a ``--record`` run on this database, in the same clone.
+
+Record
+------
+
+With the stale rows removed, ``signoff run --record`` on the same database in the same clone
+(ec82b04, 17.9 minutes) gave the verdict and renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN wrp (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record

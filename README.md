@@ -20,9 +20,9 @@ the third full pass (runs/third_pass.rst): a fresh clone of 1564897 beside the c
 empty build folder, ran `make signoff` from synthesis to GDS. Its timing ECO stopped in detailed
 routing (DRT-1231 on an untouched scan pin), so from 326ba7c the checks, the views and the
 sign-off run read the final stage's database, and `make signoff` in the same clone ran only
-those. The verdict was SIGNOFF FAIL, with 22 checks passed and five failing only on stale rows
-of `signoff/pending`, which are now removed. `runs/signoff.csv` comes from a `--record` run on
-the same database.
+those. With the stale rows of `signoff/pending` removed, a `--record` run on the same database gave
+SIGNOFF OPEN with 27 checks passed and the clocks check open, and renewed `runs/signoff.csv`.
+CI (`.ci/run`) passed on 4884da5 in 16.6 minutes.
 
 **RTL freeze.** The RTL of 01984d9 is frozen, with the outline die 187.11 x 125.28 um
 (23,441 um2, ratio 1.49, about 3:2), core 184.95 x 123.12 um, sized at 56.0% starting
