@@ -44,7 +44,7 @@ FLOW_INPUTS_synth     := $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/stages/synt
 FLOW_INPUTS_floorplan := flow/stages/floorplan.mk flow/tcl/setup.tcl flow/tcl/scan_swap.tcl \
 	flow/tcl/sdc_refresh.tcl flow/tcl/macros.tcl flow/tcl/pdn.tcl
 FLOW_INPUTS_place     := flow/stages/place.mk flow/tcl/pins.tcl flow/tcl/scan_stitch.tcl
-FLOW_INPUTS_cts       := flow/stages/cts.mk flow/tcl/cts_pre.tcl flow/tcl/cts_post.tcl \
+FLOW_INPUTS_cts       := flow/stages/cts.mk flow/tcl/cts_pre.tcl flow/tcl/cts_post.tcl flow/tcl/port_skew.tcl \
 	flow/tcl/scan_reorder.tcl flow/tcl/repair.tcl
 FLOW_INPUTS_route     := flow/stages/route.mk flow/tcl/grt_pre.tcl
 FLOW_INPUTS_final     := flow/stages/final.mk flow/tcl/final_rc.tcl

@@ -78,7 +78,11 @@ foreach entry $far {
 }
 utl::info FLW 943 "[llength $far] registers over 20 um from their clock buffer, $moved moved to a nearer buffer of their tree"
 
-# A register still over 25 um away gets a buffer of its own half way along.
+# A register still over 25 um away gets a buffer of its own half way along,
+# fed from the net that feeds its clock buffer, so that it stays at that
+# buffer's level of the tree. Fed from the buffer's own net, such a register
+# was one level deeper, and four of them were the latest port registers of
+# the third pass (up to 59.5 ps after the mean at SS).
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set count 0
 foreach entry $far {
@@ -89,10 +93,14 @@ foreach entry $far {
     }
     lassign [$clock_pin getAvgXY] found x y
     lassign [$driver getAvgXY] found driver_x driver_y
+    set source_net [[[$driver getInst] findITerm A] getNet]
+    if {$source_net eq "NULL"} {
+        set source_net [$driver getNet]
+    }
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_far_$count"]
     set net [odb::dbNet_create $block "clknet_far_$count"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [$driver getNet]
+    [$buffer findITerm A] connect $source_net
     [$buffer findITerm Y] connect $net
     $clock_pin disconnect
     $clock_pin connect $net
@@ -166,6 +174,11 @@ utl::info FLW 942 "$count macro clock pins hung on the register tree, each with 
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 source $::env(WRP_SDC)
+estimate_parasitics -placement
+
+# Port registers near the mean clock arrival
+source $::env(WRP_TCL)/port_skew.tcl
+wrp_balance_port_registers
 estimate_parasitics -placement
 
 source $::env(WRP_TCL)/scan_reorder.tcl
