@@ -176,12 +176,19 @@ set ::clock_tree_built 1
 source $::env(WRP_SDC)
 estimate_parasitics -placement
 
-# Port registers near the mean clock arrival
-source $::env(WRP_TCL)/port_skew.tcl
-wrp_balance_port_registers
-estimate_parasitics -placement
-
 source $::env(WRP_TCL)/scan_reorder.tcl
 estimate_parasitics -placement
 
 wrp_repair_round
+
+# Port registers near the mean clock arrival
+# Judged after the repair round's legalisation: on the fourth pass's first
+# try, judged before it, no port register read over +43.4 ps here, and the
+# capture gate's read +59.6 ps on the stage's database.
+source $::env(WRP_TCL)/port_skew.tcl
+wrp_balance_port_registers
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+wrp_repair_round
+wrp_report_port_spread

@@ -8,7 +8,8 @@
 # the mean at SS; two stepper registers behind far-sink buffers came 59.5 ps
 # after it.
 #
-# After the tree, with placement parasitics, each port register more than
+# After the tree and its first repair round, with placement parasitics, each
+# port register more than
 # 25 ps late at the slow corner is grouped with its neighbours on the same
 # clock net, and each group gets a buffer of its own fed from a net higher in
 # its branch (never above its clock gate, never the clock port's own net):
@@ -391,5 +392,17 @@ proc wrp_balance_port_registers {} {
         set after [wrp_port_spread $name $registers]
         utl::info FLW 944 [format "%s port registers at the slow corner: %.1f to %+.1f ps off the mean before, %.1f to %+.1f after (%d registers)" \
             $name {*}[lrange $before($name) 0 1] {*}$after]
+    }
+}
+
+# The port registers' spread at the slow corner, for the log
+proc wrp_report_port_spread {} {
+    set registers [wrp_port_registers]
+    foreach clock [all_clocks] {
+        set spread [wrp_port_spread [get_name $clock] $registers]
+        if {[llength $spread]} {
+            utl::info FLW 954 [format "%s port registers at the slow corner after the stage: %.1f to %+.1f ps off the mean (%d registers)" \
+                [get_name $clock] {*}$spread]
+        }
     }
 }
