@@ -1,8 +1,9 @@
 # Timing ECO on the routed database
 #
 # Setup and hold are repaired against the extracted parasitics of the final
-# stage, with the cells that the repair leaves alone locked in place. Only the
-# nets whose pins were added, moved or resized are routed again.
+# stage, with the cells that the repair leaves alone locked in place. Global
+# routing is redone for the nets whose pins were added, moved or resized;
+# detailed routing is redone for every signal net.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -70,36 +71,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Nets of the neighbours too
-# On the third pass the router stopped with DRT-1231 on an untouched register's
-# scan pin beside a new cell, so every net of a cell within 3 um of a changed
-# cell is routed again as well.
-set margin [wrp_eco_dbu 3.0]
-set boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set changed [$net getName] $net
-                }
-            }
-            break
-        }
-    }
-}
-
 foreach name [dict keys $before] {
     if {![string match FILLER* $name] && [$block findInst $name] eq "NULL"} {
         utl::info FLW 960 "removed by the ECO: $name"
@@ -111,8 +82,26 @@ dict for {name net} $changed {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 961 "[dict size $changed] nets routed again"
+utl::info FLW 961 "[dict size $changed] nets with changed pins"
 global_route -end_incremental
+
+# Every signal wire goes, and the router starts again from the guides
+# On the third pass the router stopped with DRT-1231 (a pin without access
+# point) on untouched scan pins beside the changed cells, twice: once with the
+# changed nets alone rerouted, once with every net of the cells within 3 um of
+# them (7,834 nets). The guides of the unchanged nets stay as they were.
+set count 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+    }
+}
+utl::info FLW 962 "$count signal wires removed; detailed routing starts from the guides"
 
 # Detailed routing and fill
 set_thread_count $::env(NUM_CORES)
