@@ -52,7 +52,7 @@ ci: model-check cases-check lint xcheck xcheck-selftest bench-signoff place floo
 # Every stage to GDS, the project's own checks, then the whole sign-off run
 # The hand-off views read the sign-off run's extraction, so they follow it
 # whatever its verdict, and the verdict is make's status.
-signoff: final xcheck targets-check scan-shift scan-shift-selftest loop-final flow-image-final
+signoff: $(FLOW_SIGNED_DONE) xcheck targets-check scan-shift scan-shift-selftest loop-final flow-image-final
 	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --out build/signoff/full; \
 		status=$$?; $(MAKE) --no-print-directory views views-read loop-corners || exit 1; exit $$status
 
@@ -63,6 +63,6 @@ loop-place: $(FLOW_STAMPS)/place.done
 	@grep -A8 "^max_delay/setup\|^min_delay/hold" $(FLOW_BUILD)/loop_place.rpt
 
 loop-final: $(FLOW_SIGNED_DONE)
-	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/loop_paths.tcl RUN_LOG_NAME_STEM=loop_final \
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tcl/loop_paths.tcl RUN_LOG_NAME_STEM=loop_final \
 		WRP_LOOP_STAGE=6_final WRP_LOOP_OUT=$(FLOW_BUILD)/loop_final.rpt > /dev/null
 	@grep -A8 "^max_delay/setup\|^min_delay/hold" $(FLOW_BUILD)/loop_final.rpt

@@ -12,13 +12,13 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/wrp/base
 FLOW_LOGS    := $(FLOW_BUILD)/logs/asap7/wrp/base
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/wrp/base
 
-# The timing ECO works on a copy of the final database, as its own flow variant.
-# Its detailed route stops with DRT-1231 (a scan pin without access point) on
-# this design, so the checks and sign-off read the final stage's database, and
-# the ECO runs only as make eco.
+# The timing ECO works on a copy of the final database, as its own flow variant,
+# and its database is the one that the checks, the views and sign-off read.
+# It swaps the Vt flavour of cells on the last setup misses and routes nothing
+# (flow/tcl/eco.tcl).
 FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/wrp/eco
-FLOW_SIGNED      := $(FLOW_RESULTS)/6_final.odb
-FLOW_SIGNED_DONE := $(FLOW_STAMPS)/final.done
+FLOW_SIGNED      := $(FLOW_ECO_RESULTS)/6_final.odb
+FLOW_SIGNED_DONE := $(FLOW_STAMPS)/eco.done
 
 # RTL from design.json, unless given on the command line
 FLOW_RTL ?= $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -53,9 +53,9 @@ FLOW_INPUTS_eco       := flow/tcl/eco.tcl
 FLOW_SETTINGS_synth := $(FLOW_DONT_USE_SYNTH) $(FLOW_RTL)
 FLOW_SETTINGS_rest  := $(FLOW_DONT_USE_KIT)
 
-# ECO margins in ps, and the detailed router's passes. The full route needed seven
-# passes on the third pass, and the ECO's first route started from 1,121 markers.
-FLOW_SETTINGS_eco   := WRP_ECO_SETUP_MARGIN=10 WRP_ECO_HOLD_MARGIN=5 WRP_ECO_ROUTE_PASSES=20
+# ECO margins in ps: every setup endpoint is brought to +10 ps in the flow's
+# reading, and no swap may take hold under +5 ps (or under its value before).
+FLOW_SETTINGS_eco   := WRP_ECO_SETUP_MARGIN=10 WRP_ECO_HOLD_MARGIN=5
 
 # A key file is rewritten only when its content changes, so make's date test
 # on it follows content. $(1) stage, $(2) stage before, $(3) settings

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/wrp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/wrp/base/6_final.odb"
-gds = "build/flow/results/asap7/wrp/base/6_final.gds"
+odb = "build/flow/results/asap7/wrp/eco/6_final.odb"
+gds = "build/flow/results/asap7/wrp/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,9 +1,15 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database: threshold-voltage swaps
 #
-# Setup and hold are repaired against the extracted parasitics of the final
-# stage, with the cells that the repair leaves alone locked in place. Global
-# routing is redone for the nets whose pins were added, moved or resized;
-# detailed routing is redone for every signal net.
+# The last setup misses of the final stage are fixed by moving the cells of
+# their worst paths to the SLVT flavour of the same cell. ASAP7's R, L and SL
+# flavours share size, pins and obstructions (compared in the three LEFs: 424
+# pairs, none differs), so the routing stays as it is and only the GDS is
+# written again.
+#
+# Why not a routed ECO: on the third pass the ECO's detailed route (new
+# buffers and resized cells) stopped twice with DRT-1231 on untouched scan
+# pins beside the changed cells, once with 70 nets and once with 7,834 nets
+# routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -16,99 +22,98 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
-# Cells before the change
-set block [ord::get_db_block]
-proc wrp_eco_dbu {microns} {
-    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Margins in ps (the SDC's unit), slacks from the timer in seconds
+set setup_margin $::env(WRP_ECO_SETUP_MARGIN)
+set hold_margin $::env(WRP_ECO_HOLD_MARGIN)
+set dont_use $::env(DONT_USE_CELLS)
+
+proc wrp_eco_worst {side} {
+    return [expr {[sta::worst_slack_cmd $side] * 1e12}]
 }
 
-# Repair
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(WRP_ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(WRP_ECO_HOLD_MARGIN)
-
-# Placement of new and resized cells
-# Cells that the repair did not touch are locked, so that only new and
-# resized cells move in legalisation.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc wrp_eco_faster {master dont_use} {
+    set name [$master getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base flavour]} {
+        return ""
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets to route again
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
+    set target "${base}_ASAP7_75t_SL"
+    foreach pattern $dont_use {
+        if {[string match $pattern $target]} {
+            return ""
         }
     }
-}
-foreach name [dict keys $before] {
-    if {![string match FILLER* $name] && [$block findInst $name] eq "NULL"} {
-        utl::info FLW 960 "removed by the ECO: $name"
+    set found [[ord::get_db] findMaster $target]
+    if {$found eq "NULL"} {
+        return ""
     }
+    return $found
 }
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-utl::info FLW 961 "[dict size $changed] nets with changed pins"
-global_route -end_incremental
 
-# Every signal wire goes, and the router starts again from the guides
-# On the third pass the router stopped with DRT-1231 (a pin without access
-# point) on untouched scan pins beside the changed cells, twice: once with the
-# changed nets alone rerouted, once with every net of the cells within 3 um of
-# them (7,834 nets). The guides of the unchanged nets stay as they were.
-set count 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+set setup_before [wrp_eco_worst max]
+set hold_before [wrp_eco_worst min]
+utl::info FLW 964 [format "before the ECO: worst setup %+.1f ps, worst hold %+.1f ps" $setup_before $hold_before]
+
+set block [ord::get_db_block]
+set swapped {}
+for {set round 1} {$round <= 10} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $setup_margin]
+    if {![llength $ends]} {
+        break
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr count
+    set count 0
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set inst [$block findInst [get_full_name [$pin instance]]]
+            if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+                continue
+            }
+            set master [$inst getMaster]
+            if {[string match SDF* [$master getName]] || [string match ICG* [$master getName]]} {
+                continue
+            }
+            set faster [wrp_eco_faster $master $dont_use]
+            if {$faster eq ""} {
+                continue
+            }
+            dict set swapped [$inst getName] [$master getName]
+            $inst swapMaster $faster
+            incr count
+        }
+    }
+    utl::info FLW 965 [format "round %d: %d endpoints under %+.1f ps, %d cells to SLVT, worst setup now %+.1f ps" \
+        $round [llength $ends] $setup_margin $count [wrp_eco_worst max]]
+    if {!$count} {
+        break
     }
 }
-utl::info FLW 962 "$count signal wires removed; detailed routing starts from the guides"
 
-# Detailed routing and fill
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(WRP_ECO_ROUTE_PASSES) -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# A swap that spoils hold goes back, latest first.
+set hold_floor [expr {min($hold_before, $hold_margin)}]
+set names [dict keys $swapped]
+for {set index [expr {[llength $names] - 1}]} {$index >= 0 && [wrp_eco_worst min] < $hold_floor} {incr index -1} {
+    set name [lindex $names $index]
+    set original [dict get $swapped $name]
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $original]
+    dict unset swapped $name
+    utl::info FLW 966 "$name back to $original for hold"
+}
+
+set setup_after [wrp_eco_worst max]
+set hold_after [wrp_eco_worst min]
+utl::info FLW 967 [format "after the ECO: %d cells to SLVT, worst setup %+.1f ps, worst hold %+.1f ps" \
+    [dict size $swapped] $setup_after $hold_after]
+dict for {name master} $swapped {
+    utl::info FLW 968 "$name: $master -> [[[$block findInst $name] getMaster] getName]"
+}
+if {$setup_after < 0 || $hold_after < 0} {
+    utl::error FLW 969 [format "the ECO leaves setup %+.1f ps and hold %+.1f ps" $setup_after $hold_after]
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
