@@ -8,10 +8,12 @@ instance. This page gives what the SoC needs to place, supply, clock, reset, tim
 Ports and registers are specified in the interface specification, and formats and reset
 behaviour in the specification.
 
-The block is not signed off yet, because the port skew of ``core_clk`` at SS is still over its
-limit (see Clocks). Every figure below that was read from a layout comes from the final stage's
-database of the third pass (third full pass, runs/third_pass.rst) and names it in its source
-column. A figure that could not be read again on that database says so where it stands.
+The block is signed off (SIGNOFF PASS of the fourth full pass, runs/fourth_pass.rst). Every
+figure below that was read from a layout comes from the signed database of that pass (the
+timing ECO's) and names it in its source column. The fourth pass's abstract equals the third
+pass's line for line outside its comments (compared), so the pin map and the M9 straps, first
+read on the third pass, stand for the fourth; the M8 straps were not read again, and the
+floorplan and grid stages that draw them did not change.
 Figures that name no run are fixed by the floorplan and the constraints.
 
 Hand-off views
@@ -81,31 +83,31 @@ on M1 to M9, and the SoC routes nothing over the block.
      - ``m_axi_*``
      - y 1.39 to 39.12 (below the mesh RAM)
      - 318, about 0.12 um apart
-     - third full pass, runs/third_pass.rst
+     - abstract of the fourth full pass, runs/fourth_pass.rst
    * - east
      - M4
      - ``m_axis_*``
      - y 1.39 to 117.26
      - 135, about 0.86 um apart
-     - third full pass, runs/third_pass.rst
+     - abstract of the fourth full pass, runs/fourth_pass.rst
    * - south
      - M5
      - ``scan_*``, ``sb_*``, ``core_rst_n``
      - x 1.25 to 21.94
      - 39, 0.54 um apart
-     - third full pass, runs/third_pass.rst
+     - abstract of the fourth full pass, runs/fourth_pass.rst
    * - south
      - M5
      - ``core_clk``
      - x 23.38
      - 1
-     - third full pass, runs/third_pass.rst
+     - abstract of the fourth full pass, runs/fourth_pass.rst
    * - south
      - M5
      - ``ahb_*``, ``hclk``
      - x 28.03 to 58.22
      - 90, 0.34 um apart
-     - third full pass, runs/third_pass.rst
+     - abstract of the fourth full pass, runs/fourth_pass.rst
    * - north
      -
      - none
@@ -129,7 +131,7 @@ Supply
 The block has one supply pair, VDD (0.63 V at SS) and VSS. Its supply pins are the vertical
 M9 straps of its grid, 1.6 um wide and 10.8 um apart for each net, from y 1.071 to 124.209 um.
 The straps below were read from the abstract (M9) and the final database (M8) of the third full
-pass (runs/third_pass.rst).
+pass (runs/third_pass.rst); the fourth pass's abstract is the same.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +172,8 @@ ours covers.
 
 The specification's static drop is 2% per rail, and the drops of the two levels add. We took
 1.0% of it for the block and left 1.0% (6.3 mV at 0.63 V) for the SoC's grid from its bumps to
-our M9 straps. The third pass no longer fits that share. Its grid keeps five rows of cuts in the
-M5 to M8 stacks, and the block alone drops 1.62% on VDD and 1.64% on VSS, which passes the 2%
+our M9 straps. The block no longer fits that share. Its grid keeps five rows of cuts in the
+M5 to M8 stacks, and the block alone drops 1.62% on VDD and 1.64% on VSS (fourth pass), which passes the 2%
 of our own sign-off but leaves the SoC only 0.36% (2.3 mV) on VSS. Until the block's grid is
 changed or the SoC agrees to that smaller share, the split between the levels is open.
 
@@ -183,13 +185,13 @@ changed or the SoC agrees to that smaller share, the split between the levels is
      - Source
    * - static drop of the block, VDD
      - 1.62% (10.2 mV)
-     - signoff ``ir``, third full pass, runs/third_pass.rst (estimate, see below)
+     - signoff ``ir``, fourth full pass, runs/fourth_pass.rst (estimate, see below)
    * - static drop of the block, VSS
      - 1.64% (10.3 mV)
-     - signoff ``ir``, third full pass, runs/third_pass.rst (estimate)
+     - signoff ``ir``, fourth full pass, runs/fourth_pass.rst (estimate)
    * - power at SS on the reference workload
      - 85.3 mW
-     - signoff ``power``, third full pass, runs/third_pass.rst (estimate)
+     - signoff ``power``, fourth full pass, runs/fourth_pass.rst (estimate)
 
 Clocks
 ------
@@ -213,47 +215,47 @@ is the one that the port budgets count from. Earliest and latest include the 5% 
      - Source
    * - SS
      - core_clk
-     - 310.1
-     - 370.8
-     - 458.9
-     - ``make loop-corners``, third full pass, runs/third_pass.rst
+     - 306.9
+     - 368.6
+     - 461.0
+     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
    * - SS
      - hclk
-     - 215.0
-     - 247.4
+     - 215.3
+     - 247.6
      - 282.4
-     - ``make loop-corners``, third full pass, runs/third_pass.rst
+     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
    * - TT
      - core_clk
-     - 227.5
-     - 269.8
-     - 334.5
-     - ``make loop-corners``, third full pass, runs/third_pass.rst
+     - 225.6
+     - 268.7
+     - 337.3
+     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
    * - TT
      - hclk
-     - 156.0
-     - 179.7
-     - 204.3
-     - ``make loop-corners``, third full pass, runs/third_pass.rst
+     - 156.3
+     - 179.9
+     - 207.0
+     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
    * - FF
      - core_clk
-     - 178.9
-     - 213.4
-     - 265.2
-     - ``make loop-corners``, third full pass, runs/third_pass.rst
+     - 180.0
+     - 212.7
+     - 267.9
+     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
    * - FF
      - hclk
-     - 122.3
-     - 140.7
-     - 159.6
-     - ``make loop-corners``, third full pass, runs/third_pass.rst
+     - 122.5
+     - 140.9
+     - 164.0
+     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
 
-The latest rising ``core_clk`` arrival is ``u_stepper.offset3_u[31]`` at every corner. The
-sign-off's port skew of ``core_clk`` is 60.3 ps at SS against the limit of 50 ps, 44.1 ps at TT
-and 35.7 ps at FF. Four of the 730 port registers are over at SS, all of them
-``u_cfg_sync.rdata_part_reg`` behind the capture clock gate ``u_cfg_sync.u_capture_gate``, whose
-branch arrives about 60 ps after the mean. This is the open item of the sign-off. The port skew
-of ``hclk`` is 16.3 ps at SS against its limit of 125 ps.
+The latest ``core_clk`` register in sign-off's timing is ``u_sched.queue0_tile[223]`` at every
+corner (431.8 ps at SS, midway between early and late). Sign-off's port skew of ``core_clk`` is
+38.5 ps at SS against the limit of 50 ps, 27.8 ps at TT and 23.0 ps at FF, with none of the 728
+port registers over; that of ``hclk`` is 16.1 ps at SS against its limit of 125 ps. The
+clock-tree stage keeps port registers near the mean (``flow/tcl/port_skew.tcl``), so a change of
+the SoC's budgets does not move them.
 
 The Liberty models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 on each clock pin, and their arcs count from the clock pin. OpenSTA applies that delay only on
@@ -302,7 +304,7 @@ Port budgets and timing at the boundary
 
 The SDC gives each interface an input and output delay that counts from the mean clock arrival
 at our registers. The SoC must therefore clock its partner registers at that mean arrival (for
-``core_clk`` 371 ps after the clock port at SS, above). Inputs are driven by
+``core_clk`` 369 ps after the clock port at SS, above). Inputs are driven by
 ``BUFx2_ASAP7_75t_L`` and outputs load 5 fF.
 
 .. list-table::
@@ -340,8 +342,9 @@ at our registers. The SoC must therefore clock its partner registers at that mea
 ``ahb_hwdata[0]`` reaches ``ahb_hreadyout`` through logic only, because a write of
 ``CTRL.COMMIT`` during a copy stalls its own data phase. The two AHB budgets and the setup
 uncertainty leave this path 425 ps of the 2.5 ns cycle. On the second pass's layout it took
-about 230 to 260 ps at SS with a 5 fF load (second full pass, runs/second_pass.rst). It has not
-been measured on the third pass's database, and no third-pass figure is given for it here.
+about 230 to 260 ps at SS with a 5 fF load (second full pass, runs/second_pass.rst). On the
+fourth pass's signed database sign-off reads 123.6 ps of slack on it at SS (output setup, the
+the worst output setup path of the block; runs/fourth_pass.rst), so it takes about 300 ps of the 425.
 
 The table below gives each probed port's timing on the flat block as ``make views-read``
 measured it, against the clock edge at the block's clock port with no derate or uncertainty.
@@ -357,58 +360,58 @@ Setup and hold times are for inputs, and latest and earliest delays for outputs.
      - FF hold or earliest (ps)
      - Source
    * - ``m_axi_rvalid`` in
-     - 59.4
-     - 193.5
-     - 25.6
-     - 118.2
-     - ``make views-read``, third full pass, runs/third_pass.rst
+     - 46.4
+     - 190.3
+     - 11.8
+     - 115.1
+     - ``make views-read``, fourth full pass, runs/fourth_pass.rst
    * - ``m_axi_arvalid`` out
-     - 562.7
-     - 526.2
-     - 324.0
-     - 314.3
-     - ``make views-read``, third full pass, runs/third_pass.rst
+     - 552.6
+     - 517.1
+     - 318.7
+     - 309.2
+     - ``make views-read``, fourth full pass, runs/fourth_pass.rst
    * - ``m_axis_tready`` in
-     - 129.7
-     - 229.4
-     - 56.8
-     - 146.6
-     - ``make views-read``, third full pass, runs/third_pass.rst
+     - 128.4
+     - 215.8
+     - 55.6
+     - 141.4
+     - ``make views-read``, fourth full pass, runs/fourth_pass.rst
    * - ``m_axis_tvalid`` out
-     - 510.7
-     - 484.8
-     - 293.3
-     - 283.9
-     - ``make views-read``, third full pass, runs/third_pass.rst
+     - 522.4
+     - 496.5
+     - 300.6
+     - 291.1
+     - ``make views-read``, fourth full pass, runs/fourth_pass.rst
    * - ``sb_frame_start`` in
-     - -3.2
-     - 221.9
-     - -39.6
+     - -4.4
+     - 222.3
+     - -39.4
      - 149.2
-     - ``make views-read``, third full pass, runs/third_pass.rst
+     - ``make views-read``, fourth full pass, runs/fourth_pass.rst
    * - ``sb_frame_done`` out
-     - 540.6
-     - 524.3
-     - 304.4
-     - 297.0
-     - ``make views-read``, third full pass, runs/third_pass.rst
+     - 535.8
+     - 519.6
+     - 302.3
+     - 294.8
+     - ``make views-read``, fourth full pass, runs/fourth_pass.rst
    * - ``ahb_htrans[1]`` in
-     - 89.0
-     - 68.1
-     - 30.6
-     - 55.0
-     - ``make views-read``, third full pass, runs/third_pass.rst
+     - 95.2
+     - 65.8
+     - 34.8
+     - 53.4
+     - ``make views-read``, fourth full pass, runs/fourth_pass.rst
    * - ``ahb_hreadyout`` out
-     - 669.9
-     - 410.6
-     - 376.9
-     - 229.4
-     - ``make views-read``, third full pass, runs/third_pass.rst
+     - 672.9
+     - 412.6
+     - 380.4
+     - 230.2
+     - ``make views-read``, fourth full pass, runs/fourth_pass.rst
 
 On the Liberty models the input setup and hold times equal these exactly. The latest output
-delays are 6 to 14 ps later than the block's, which is on the safe side. The models have only
+delays are 5.7 to 14.0 ps later than the block's, which is on the safe side. The models have only
 one clock-to-output arc for each output, the latest, so their earliest output delay is too late
-by 12 to 27 ps on the ``core_clk`` outputs and by 144 ps (FF) to 263 ps (SS) on
+by 12 to 27 ps on the ``core_clk`` outputs and by 146 ps (FF) to 262 ps (SS) on
 ``ahb_hreadyout``. Hold at the SoC's registers that capture our outputs must therefore be
 judged on the earliest delays above, or on flat timing with ``wrp.v`` and the SPEF, never on
 the models alone. The models also leave out the 5% derates and the 10% on the SRAMs, which the
@@ -432,20 +435,20 @@ because the chain carries no loop traffic.
      - Worst setup path
      - Source
    * - SS
-     - 59.9
-     - 55.2
+     - 51.5
+     - 55.7
      - ``u_stepper.cur_served[1]`` to the enable of ``u_stepper.u_coord_gate``, 11 stages
-     - ``make loop-corners``, third full pass, runs/third_pass.rst
+     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
    * - TT
-     - 332.0
-     - 37.1
+     - 325.0
+     - 37.6
      - the same
-     - ``make loop-corners``, third full pass, runs/third_pass.rst
+     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
    * - FF
-     - 487.2
-     - 25.8
+     - 481.0
+     - 26.0
      - the same
-     - ``make loop-corners``, third full pass, runs/third_pass.rst
+     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
 
 The worst hold path at every corner runs from ``u_stepper.cur_fits[7]`` to the D pin of
 ``u_stepper.cur_served[3]`` through three cells.
@@ -466,11 +469,11 @@ latch. The scan ports sit at the west end of the south edge.
    * - 0 to 13
      - ``core_clk``
      - 585 (chains 3, 6, 10, 13) or 584
-     - ``make targets-check`` and ``make scan-shift``, third full pass, runs/third_pass.rst
+     - ``make targets-check`` and ``make scan-shift``, fourth full pass, runs/fourth_pass.rst
    * - 14 and 15
      - ``hclk``
      - 570 (14), 571 (15)
-     - ``make targets-check`` and ``make scan-shift``, third full pass, runs/third_pass.rst
+     - ``make targets-check`` and ``make scan-shift``, fourth full pass, runs/fourth_pass.rst
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The ASAP7 scan flop has only an
 inverted output, so every stage inverts, and a chain with an odd number of flops returns its
@@ -510,7 +513,7 @@ Throughput
 
 On the reference frame of the specification, with read data returned one beat a cycle after 64
 cycles and the stream never stalled, the block averages 0.9349 pixels per lane per cycle (bench
-run ``workload``, full sign-off run of the third full pass, runs/third_pass.rst). With four
+run ``workload``, full sign-off run of the fourth full pass, runs/fourth_pass.rst). With four
 lanes this is 3.74 pixels a cycle, or 3.74 Gpixel/s at 1 GHz. A 512 x 256 eye of the reference
 frame takes 35,050 cycles (35.05 us), so both eyes take 70.1 us. The NoC must return read data
 at one 256-bit beat a cycle for this rate, and the compositor must take a 128-bit beat whenever

@@ -139,3 +139,13 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - passes
      - 10,226 (signoff)
      - :doc:`third_pass`
+   * - fourth full pass: port registers near the mean clock arrival, ECO by Vt swap
+     - b6e76f1, from an empty build folder
+     - GDS; ECO; signoff run in both modes: SIGNOFF PASS
+     - +21.4 (signoff, SS, func)
+     - 0
+     - +3.0 (signoff, FF)
+     - 0 after 3 extra iterations; 0 detailed-route markers after seven passes
+     - passes
+     - 10,256 (signoff)
+     - :doc:`fourth_pass`

@@ -13,16 +13,18 @@ more SRAM holds the mesh.
 
 ## Status
 
-The design is **not signed off**. One check of the sign-off remains open: port skew at SS, 60.3
-ps against 50 ps, on the four registers of `u_cfg_sync.rdata_part_reg` behind one clock gate.
-Routing, DRC, LVS, setup, hold, slew, clock-pin slew and IR drop pass. The figures come from
-the third full pass (runs/third_pass.rst): a fresh clone of 1564897 beside the checkout, with an
-empty build folder, ran `make signoff` from synthesis to GDS. Its timing ECO stopped in detailed
-routing (DRT-1231 on an untouched scan pin), so from 326ba7c the checks, the views and the
-sign-off run read the final stage's database, and `make signoff` in the same clone ran only
-those. With the stale rows of `signoff/pending` removed, a `--record` run on the same database gave
-SIGNOFF OPEN with 27 checks passed and the clocks check open, and renewed `runs/signoff.csv`.
-CI (`.ci/run`) passed on 4884da5 in 16.6 minutes.
+The design is **signed off**: one `make signoff` in a fresh clone of main beside the checkout,
+from an empty build folder, ran every stage to GDS, the timing ECO, the project's own checks,
+the full `signoff run` in both modes and the hand-off views, and gave
+
+    SIGNOFF PASS wrp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+at b6e76f1 (runs/fourth_pass.rst, the fourth full pass; the stages after placement ran at the
+commits that record names). `signoff/pending` is gone: nothing is open. The figures below come
+from that run. The third pass had left port skew open (60.3 ps at SS against 50); the
+clock-tree stage now keeps port registers near their clock's mean arrival (38.5 ps at SS), and
+the ECO moves the cells of the last setup misses to SLVT (37 cells, nothing rerouted). CI
+(`.ci/run`) last passed, as recorded here, on 4884da5 in 16.6 minutes.
 
 **RTL freeze.** The RTL of 01984d9 is frozen, with the outline die 187.11 x 125.28 um
 (23,441 um2, ratio 1.49, about 3:2), core 184.95 x 123.12 um, sized at 56.0% starting
@@ -34,32 +36,34 @@ multiplexers, with no change of function.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| reference frame throughput | at least 0.8 pixels per lane per cycle | 0.9349 | full signoff run, third pass |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 16 of 16; lines 100%, branches 98.7%; mutants 30 of 30, control 19 of 20 | full signoff run, third pass |
-| gate-level bench, equiv, rtl, crossings, structure | pass | pass (gate level 24 of 24) | full signoff run, third pass |
-| placed cells | about 50,000 (ceiling 100,000) | 71,403 synthesized; 76,278 cells in the final database | targets check, third pass |
-| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.494), 55.35% | targets check, third pass |
-| SLVT share | at most 35% of cells | 10.6% of the final cells | targets check, third pass |
-| scan | 16 chains through every flop | 16 chains, 9,321 flops, shift simulation passes, fails on broken chains | `make scan-shift scan-shift-selftest`, third pass |
-| setup, hold (extracted, 5% OCV) | met at SS and FF, both modes | setup +14.2 ps; hold +10.3 ps | full signoff run, third pass |
-| stepper loop | one 1.0 ns cycle | setup +59.9 ps SS, +332.0 TT, +487.2 FF; hold +55.2, +37.1, +25.8 ps | `make loop-corners`, third pass |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 46.2 ps; **60.3 ps at SS** (4 of 730 port registers), 44.1 TT, 35.7 FF | full signoff run, third pass |
-| routing, DRC, LVS | clean | 0 violations, 0 opens, 0 shorts; DRC passes; LVS (traced) 0 shorts, 0 opens | full signoff run, third pass |
-| slew, capacitance | 0.32 ns, Liberty | 0 pins over (worst 0.307 ns at SS) | full signoff run, third pass |
-| IR drop | 2% | 1.62% VDD, 1.64% VSS | full signoff run, third pass |
-| power | reported | 85.3 mW (macros at their stated power, an estimate) | full signoff run, third pass |
+| reference frame throughput | at least 0.8 pixels per lane per cycle | 0.9349 | full signoff run, fourth pass |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 16 of 16; lines 100%, branches 98.7%; mutants 30 of 30, control 19 of 20 | full signoff run, fourth pass |
+| gate-level bench, equiv, rtl, crossings, structure | pass | pass (gate level 24 of 24) | full signoff run, fourth pass |
+| placed cells | about 50,000 (ceiling 100,000) | 71,403 synthesized; 76,733 cells in the signed database | targets check, fourth pass |
+| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.494), 55.35% | targets check, fourth pass |
+| SLVT share | at most 35% of cells | 10.5% of the signed cells | targets check, fourth pass |
+| scan | 16 chains through every flop | 16 chains, 9,321 flops, shift simulation passes, fails on broken chains | `make scan-shift scan-shift-selftest`, fourth pass |
+| setup, hold (extracted, 5% OCV) | met at SS and FF, both modes | setup +21.4 ps; hold +3.0 ps | full signoff run, fourth pass |
+| stepper loop | one 1.0 ns cycle | setup +51.5 ps SS, +325.0 TT, +481.0 FF; hold +55.7, +37.6, +26.0 ps | `make loop-corners`, fourth pass |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 40.2 ps; 38.5 ps at SS (0 of 728 port registers over), 27.8 TT, 23.0 FF | full signoff run, fourth pass |
+| routing, DRC, LVS | clean | 0 violations, 0 opens, 0 shorts; DRC passes; LVS (traced) 0 shorts, 0 opens | full signoff run, fourth pass |
+| slew, capacitance | 0.32 ns, Liberty | 0 pins over (worst 0.284 ns at SS) | full signoff run, fourth pass |
+| IR drop | 2% | 1.62% VDD, 1.64% VSS | full signoff run, fourth pass |
+| power | reported | 85.3 mW (macros at their stated power, an estimate) | full signoff run, fourth pass |
 
 The block is flat, so flat timing across a hierarchy does not apply to it. The SDC sets no
 clock-path slew limit, so no own clock-slew script is needed; signoff's clocks check measures
-the 60 ps target. `make signoff` rebuilds every stage from a clean checkout, then runs the four-state check, the
-targets check, the scan shift simulation and its self-test, the loop report, the layout picture,
-the full `signoff run` and the hand-off views. The timing ECO stage (`make eco`) is written but
-is not part of `make signoff`: on the third pass its detailed route stopped twice with DRT-1231.
+the 60 ps target. `make signoff` rebuilds every stage from a clean checkout, runs the timing
+ECO (`flow/tcl/eco.tcl`: the cells of every path under +10 ps move to their SLVT flavour, which
+has the same size and pins, so nothing is routed again), then the four-state check, the targets
+check, the scan shift simulation and its self-test, the loop report, the layout picture, the
+full `signoff run` on the ECO's database and the hand-off views. Hold at FF passes with 3.0 ps
+to spare.
 
 ## Hand-off views
 
 `make views` writes the views into `build/views` from the signed database (`VIEWS_ODB`, by
-default the final stage's `6_final.odb`) and the sign-off run's parasitics (`VIEWS_SPEF_DIR`, by
+default the ECO's `build/flow/results/asap7/wrp/eco/6_final.odb`) and the sign-off run's parasitics (`VIEWS_SPEF_DIR`, by
 default `build/signoff/full/parasitics`). None is committed. `make signoff` builds them after
 the sign-off run.
 
@@ -75,7 +79,7 @@ the sign-off run.
 
 `make views-read` times a few ports on the abstract and models against the flat block
 (`build/views/read.rpt`). `make loop-corners` writes the stepper loop and the clock arrival at
-SS, TT and FF (`build/views/loop.rpt`). doc/integration.rst holds the integration notes, with the third pass's
+SS, TT and FF (`build/views/loop.rpt`). doc/integration.rst holds the integration notes, with the fourth pass's
 figures.
 
 ## Reference model and testbench
@@ -103,7 +107,7 @@ shift simulation.
 | `tests/` | generated test cases (`tests/cases`) and the project's own checks (`tests/checks`) |
 | `constraints/` | SDC by mode (`wrp_func.sdc`, `wrp_shift.sdc`) |
 | `flow/` | the physical flow: ORFS stages driven by `flow/flow.mk`, with our Tcl hooks |
-| `signoff/` | sign-off configuration, the specification's limits and the open items (`pending`) |
+| `signoff/` | sign-off configuration and the specification's limits; open items would stand in `pending` (none now) |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -120,7 +124,7 @@ missing.
 | `bash .ci/run` | the CI test command: `make -j 8 ci` without ORFS's stage reports (runs/ci_time.rst) |
 | `make ci` | model checks, case freshness, lint, four-state reset check and its failing self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check and its failing self-test, `signoff run --early` on the placed database |
 | `make model` | the throughput estimate and the test cases |
-| `make synth floorplan place cts route final eco` | the flow stage by stage, each rerun when its inputs' content changes; `eco` is the timing ECO on the routed database, outside `make signoff` |
+| `make synth floorplan place cts route final eco` | the flow stage by stage, each rerun when its inputs' content changes; `eco` is the timing ECO on the routed database (Vt swaps), the last stage of `make signoff` |
 | `make flow-heat` | cell density and estimated congestion of the south-west corner after global route |
 | `make unit-size` | cells and area by unit from a hierarchical synthesis (doc/spec.rst) |
 | `make views`, `make views-read`, `make loop-corners` | hand-off views, their consistency read, the stepper loop at SS, TT and FF |
