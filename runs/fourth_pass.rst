@@ -215,3 +215,21 @@ Noticed and left
   channel mouths where hold buffers gather, are unchanged in kind from the third pass.
 * The port-register balance costs about four minutes of the clock-tree stage (eleven
   estimates of the parasitics on the whole die).
+
+Record and release
+------------------
+
+In the same clone, on the same signed database, with no stage rerun:
+
+* ``signoff run --record`` at b6e76f1 (18 minutes) renewed ``runs/signoff.csv`` (5939565):
+
+  .. code-block:: text
+
+     SIGNOFF PASS wrp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* ``signoff run --release`` at 5939565 (17 minutes), with the release bars and the record
+  compared against the renewed ``runs/signoff.csv``; its report says ``release: true``:
+
+  .. code-block:: text
+
+     SIGNOFF PASS wrp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

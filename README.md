@@ -13,7 +13,7 @@ more SRAM holds the mesh.
 
 ## Status
 
-The design is **signed off**: one `make signoff` in a fresh clone of main beside the checkout,
+The design is **signed off** and released as 1.0 at 5939565 (below): one `make signoff` in a fresh clone of main beside the checkout,
 from an empty build folder, ran every stage to GDS, the timing ECO, the project's own checks,
 the full `signoff run` in both modes and the hand-off views, and gave
 
@@ -25,6 +25,38 @@ from that run. The third pass had left port skew open (60.3 ps at SS against 50)
 clock-tree stage now keeps port registers near their clock's mean arrival (38.5 ps at SS), and
 the ECO moves the cells of the last setup misses to SLVT (37 cells, nothing rerouted). CI
 (`.ci/run`) last passed, as recorded here, on 4884da5 in 16.6 minutes.
+
+## Release 1.0
+
+Release 1.0 is commit 5939565. `signoff run --release` on the signed database of a fresh clone
+beside the checkout (the fourth full pass's, built by one `make signoff` from an empty build
+folder) gave **SIGNOFF PASS** with the release bars, 29 checks passed and nothing open
+(runs/fourth_pass.rst). Every figure in this README names its run; all come from that pass.
+
+Signed off: function (bench 16 of 16, coverage, mutants, gate-level runs on the synthesized and
+final netlists, equivalence), structure and crossings, the floorplan and the outline goal
+(die 23,441 um2), setup and hold in both modes at SS, TT and FF with extracted parasitics,
+slew, capacitance, clock-pin slew and port skew, routing, DRC, LVS, IR drop and power, the
+locked limits and the record. The project's own checks passed in the same run: four-state
+reset, targets, scan shift and its self-test, and the stepper loop at every corner.
+
+What the sign-off does not cover, or covers only as an estimate (its notes in the run):
+
+* The tile-buffer banks and the mesh RAM have only typical timing views and stated power:
+  paths through them carry a 10% derate, and power and IR drop are estimates.
+* LVS traces the GDS's metal and vias to the cells' pins; ASAP7 has no LVS deck, so no device
+  is extracted. ASAP7 has no antenna rules (antenna is N/A).
+* DRC ran the deck on 50 of the die's 247 windows (the tool's sample); 20,498 markers of 16
+  rules that stock blocks also break are not judged.
+* Power leaves out glitches (activity from a run without cell delays). One control mutant of
+  20 survives (u_sched.walk_tx, bit 5 stuck at 0); 233 of 29,679 equivalence points rest on
+  random cycles, not a proof.
+* Scan capture is not timed as a mode of its own; shift mode is only searched along the chains.
+* Hold at FF passes by 3.0 ps (``m_axi_rdata[248]`` into the fill); flat timing at the SoC may
+  read a few ps less (doc/integration.rst).
+* The block takes 1.64% of the 2% static drop itself, so the split with the SoC's grid is open
+  (doc/integration.rst). The timing models' earliest output arcs are late: hold at the SoC's
+  capturing registers must come from the flat figures.
 
 **RTL freeze.** The RTL of 01984d9 is frozen, with the outline die 187.11 x 125.28 um
 (23,441 um2, ratio 1.49, about 3:2), core 184.95 x 123.12 um, sized at 56.0% starting
