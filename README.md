@@ -51,9 +51,10 @@ What the sign-off does not cover, or covers only as an estimate (its notes in th
 * Power leaves out glitches (activity from a run without cell delays). One control mutant of
   20 survives (u_sched.walk_tx, bit 5 stuck at 0); 233 of 29,679 equivalence points rest on
   random cycles, not a proof.
-* Scan capture is not timed as a mode of its own; shift mode is only searched along the chains.
-* Hold at FF passes by 3.0 ps (``m_axi_rdata[248]`` into the fill); flat timing at the SoC may
-  read a few ps less (doc/integration.rst).
+* Scan capture is not timed as a mode of its own, and the crossings check did not search the
+  shift mode (it only shifts the chains). One set of RC rules serves the slow and the fast corner.
+* Hold at FF passes by 3.0 ps (``m_axi_rdata[248]`` into the fill), little margin for the
+  SoC's own flat analysis.
 * The block takes 1.64% of the 2% static drop itself, so the split with the SoC's grid is open
   (doc/integration.rst). The timing models' earliest output arcs are late: hold at the SoC's
   capturing registers must come from the flat figures.
