@@ -24,7 +24,7 @@ commits that record names). `signoff/pending` is gone: nothing is open. The figu
 from that run. The third pass had left port skew open (60.3 ps at SS against 50); the
 clock-tree stage now keeps port registers near their clock's mean arrival (38.5 ps at SS), and
 the ECO moves the cells of the last setup misses to SLVT (37 cells, nothing rerouted). CI
-(`.ci/run`) last passed, as recorded here, on 4884da5 in 16.6 minutes.
+(`.ci/run` in a fresh clone with an empty HOME) passed on e386a83 in about 17 minutes.
 
 ## Release 1.0
 
