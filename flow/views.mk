@@ -31,10 +31,12 @@ define views-run
 $(VIEWS_RUN) $(1) > $(2) 2>&1 || { rm -f $(3); tail -20 $(2); echo "$(1) failed, see $(2)"; exit 1; }
 endef
 
-.PHONY: views views-read loop-corners
+.PHONY: views views-read views-read-selftest loop-corners
+
+VIEWS_MODELS := $(foreach corner,SS FF,$(VIEWS_OUT)/wrp_$(corner)_max.lib $(VIEWS_OUT)/wrp_$(corner)_min.lib)
 
 views: $(VIEWS_OUT)/wrp.gds $(VIEWS_OUT)/wrp.lef $(VIEWS_OUT)/wrp.v $(VIEWS_OUT)/wrp_pg.v \
-	$(VIEWS_OUT)/wrp_SS.lib $(VIEWS_OUT)/wrp_FF.lib $(VIEWS_OUT)/wrp_SS.spef $(VIEWS_OUT)/wrp_FF.spef \
+	$(VIEWS_MODELS) $(VIEWS_OUT)/wrp_SS.spef $(VIEWS_OUT)/wrp_FF.spef \
 	$(VIEWS_OUT)/wrp_func.sdc $(VIEWS_OUT)/wrp_shift.sdc
 	@ls -l $^
 
@@ -55,23 +57,27 @@ $(VIEWS_OUT)/wrp.lef $(VIEWS_OUT)/wrp.v $(VIEWS_OUT)/wrp_pg.v &: $(VIEWS_ODB) fl
 	@grep -E '^(abstract|netlists):' $(VIEWS_WORK)/physical.log
 
 # The timing models read the functional constraints without set_driving_cell,
-# because write_timing_model would count the input driver into every arc.
+# because write_timing_model would count the input driver into every arc, and
+# without port delays, which the models leave out and the load sweep replaces.
 $(VIEWS_WORK)/wrp_func_model.sdc: constraints/wrp_func.sdc
 	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@.new
+	grep -v -E '^[[:space:]]*(set_driving_cell|set_input_delay|set_output_delay)' $< > $@.new
 	test -s $@.new
-	! grep -q set_driving_cell $@.new
+	! grep -q -E 'set_driving_cell|set_input_delay|set_output_delay' $@.new
 	mv $@.new $@
 
-# Timing models, one corner a session. Each session also writes the block's
-# own slack at the probed ports for the consistency read.
-$(VIEWS_OUT)/wrp_%.lib $(VIEWS_WORK)/ports_%.txt &: $(VIEWS_ODB) $(VIEWS_SPEF_DIR)/%.spef $(VIEWS_WORK)/wrp_func_model.sdc \
-		flow/tcl/views_liberty.tcl $(VIEWS_COMMON)
+# Timing models, one corner a session: the late model (max) for setup and the
+# early one (min) for hold. Each session also writes the block's own slack at
+# the probed ports for the consistency read.
+$(VIEWS_OUT)/wrp_%_max.lib $(VIEWS_OUT)/wrp_%_min.lib $(VIEWS_WORK)/ports_%.txt &: $(VIEWS_ODB) $(VIEWS_SPEF_DIR)/%.spef \
+		$(VIEWS_WORK)/wrp_func_model.sdc flow/tcl/views_liberty.tcl $(VIEWS_COMMON)
 	@echo "views: Liberty at $*"
+	@rm -f $(VIEWS_OUT)/wrp_$*.lib
 	@WRP_VIEWS_CORNER=$* WRP_VIEWS_ODB=$(VIEWS_ODB) WRP_VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
 		WRP_VIEWS_SPEF=$(VIEWS_SPEF_DIR)/$*.spef WRP_VIEWS_SDC=$(VIEWS_WORK)/wrp_func_model.sdc \
 		WRP_VIEWS_OUT=$(VIEWS_OUT) WRP_VIEWS_WORK=$(VIEWS_WORK) \
-		$(call views-run,flow/tcl/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*.log,$(VIEWS_OUT)/wrp_$*.lib $(VIEWS_WORK)/ports_$*.txt)
+		$(call views-run,flow/tcl/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*.log,$(VIEWS_OUT)/wrp_$*_max.lib $(VIEWS_OUT)/wrp_$*_min.lib $(VIEWS_WORK)/ports_$*.txt)
+	@grep -E '^(sweep|skeleton):' $(VIEWS_WORK)/liberty_$*.log
 
 # Parasitics of the signoff extraction
 $(VIEWS_OUT)/wrp_%.spef: $(VIEWS_SPEF_DIR)/%.spef
@@ -91,18 +97,46 @@ $(VIEWS_OUT)/wrp_%.sdc: constraints/wrp_%.sdc $(VIEWS_ODB) $(VIEWS_SPEF_DIR)/SS.
 		WRP_VIEWS_SPEF_SS=$(VIEWS_SPEF_DIR)/SS.spef WRP_VIEWS_SPEF_FF=$(VIEWS_SPEF_DIR)/FF.spef \
 		$(call views-run,flow/tcl/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,$@ $@.new)
 
-# Consistency read: the abstract and both models as a macro, against the
-# block's own timing at a few ports. A record, not a check.
-views-read: $(VIEWS_OUT)/wrp.lef $(VIEWS_OUT)/wrp_SS.lib $(VIEWS_OUT)/wrp_FF.lib \
-		$(VIEWS_WORK)/ports_SS.txt $(VIEWS_WORK)/ports_FF.txt flow/tcl/views_read.tcl $(VIEWS_COMMON)
+# Consistency read: the abstract and the models as a macro, against the
+# block's own timing at the probed ports. It fails where a model is more than
+# 1 ps optimistic.
+VIEWS_READ_ENV = WRP_VIEWS_OUT=$(VIEWS_OUT) WRP_VIEWS_TECH_LEF="$(VIEWS_TECH_LEF)" WRP_VIEWS_LEF=$(VIEWS_OUT)/wrp.lef \
+	WRP_VIEWS_LIB_SS_MAX=$(VIEWS_OUT)/wrp_SS_max.lib WRP_VIEWS_LIB_FF_MAX=$(VIEWS_OUT)/wrp_FF_max.lib \
+	WRP_VIEWS_PORTS_SS=$(VIEWS_WORK)/ports_SS.txt WRP_VIEWS_PORTS_FF=$(VIEWS_WORK)/ports_FF.txt
+
+views-read: $(VIEWS_OUT)/wrp.lef $(VIEWS_MODELS) $(VIEWS_WORK)/ports_SS.txt $(VIEWS_WORK)/ports_FF.txt \
+		flow/tcl/views_read.tcl $(VIEWS_COMMON)
 	@echo "views: consistency read"
-	@WRP_VIEWS_OUT=$(VIEWS_OUT) WRP_VIEWS_WORK=$(VIEWS_WORK) WRP_VIEWS_TECH_LEF="$(VIEWS_TECH_LEF)" \
-		WRP_VIEWS_LEF=$(VIEWS_OUT)/wrp.lef \
-		WRP_VIEWS_LIB_SS=$(VIEWS_OUT)/wrp_SS.lib WRP_VIEWS_LIB_FF=$(VIEWS_OUT)/wrp_FF.lib \
-		WRP_VIEWS_PORTS_SS=$(VIEWS_WORK)/ports_SS.txt WRP_VIEWS_PORTS_FF=$(VIEWS_WORK)/ports_FF.txt \
+	@$(VIEWS_READ_ENV) WRP_VIEWS_WORK=$(VIEWS_WORK) \
+		WRP_VIEWS_LIB_SS_MIN=$(VIEWS_OUT)/wrp_SS_min.lib WRP_VIEWS_LIB_FF_MIN=$(VIEWS_OUT)/wrp_FF_min.lib \
 		WRP_VIEWS_READ_OUT=$(VIEWS_OUT)/read.rpt \
 		$(call views-run,flow/tcl/views_read.tcl,$(VIEWS_WORK)/read.log,$(VIEWS_OUT)/read.rpt)
 	@cat $(VIEWS_OUT)/read.rpt
+
+# The same read with each early model replaced by the late one, which must
+# fail on the hold checks of the outputs
+VIEWS_SELFTEST := $(VIEWS_WORK)/selftest
+
+views-read-selftest: $(VIEWS_OUT)/wrp.lef $(VIEWS_MODELS) $(VIEWS_WORK)/ports_SS.txt $(VIEWS_WORK)/ports_FF.txt \
+		flow/tcl/views_read.tcl $(VIEWS_COMMON)
+	@echo "views: consistency read on late models only, which must fail"
+	@rm -rf $(VIEWS_SELFTEST)
+	@mkdir -p $(VIEWS_SELFTEST)
+	@for corner in SS FF; do \
+		sed "s/^library (wrp_$${corner}_max) {/library (wrp_$${corner}_min) {/" $(VIEWS_OUT)/wrp_$${corner}_max.lib \
+			> $(VIEWS_SELFTEST)/wrp_$${corner}_min.lib; \
+		grep -q "^library (wrp_$${corner}_min) {" $(VIEWS_SELFTEST)/wrp_$${corner}_min.lib || exit 1; \
+	done
+	@if $(VIEWS_READ_ENV) WRP_VIEWS_WORK=$(VIEWS_SELFTEST) \
+		WRP_VIEWS_LIB_SS_MIN=$(VIEWS_SELFTEST)/wrp_SS_min.lib WRP_VIEWS_LIB_FF_MIN=$(VIEWS_SELFTEST)/wrp_FF_min.lib \
+		WRP_VIEWS_READ_OUT=$(VIEWS_SELFTEST)/read.rpt \
+		$(VIEWS_RUN) flow/tcl/views_read.tcl > $(VIEWS_SELFTEST)/read.log 2>&1; then \
+		echo "views-read-selftest: the read passed on late models only"; exit 1; \
+	fi
+	@grep -q '^Error: .*the models are optimistic at ' $(VIEWS_SELFTEST)/read.log || \
+		{ tail -20 $(VIEWS_SELFTEST)/read.log; echo "views-read-selftest: the read failed for another reason"; exit 1; }
+	@grep -E 'optimistic( by|$$)' $(VIEWS_SELFTEST)/read.log
+	@echo "views-read-selftest: the read failed on late models only, as it must"
 
 # Stepper loop at SS, TT and FF, one corner a session. Each corner takes the
 # signoff extraction where there is one, and the flow's SPEF otherwise.

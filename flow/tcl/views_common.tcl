@@ -35,14 +35,16 @@ proc views_load_corner {odb libs spef sdc} {
 # Port probes: one input and one output of each interface, with the clock
 # that times them
 set views_probes {
-    m_axi_rvalid   core_clk
-    m_axi_arvalid  core_clk
-    m_axis_tready  core_clk
-    m_axis_tvalid  core_clk
-    sb_frame_start core_clk
-    sb_frame_done  core_clk
-    ahb_htrans[1]  hclk
-    ahb_hreadyout  hclk
+    m_axi_rvalid      core_clk
+    m_axi_rdata[248]  core_clk
+    m_axi_arvalid     core_clk
+    m_axis_tready     core_clk
+    m_axis_tvalid     core_clk
+    sb_frame_start    core_clk
+    sb_frame_done     core_clk
+    ahb_htrans[1]     hclk
+    ahb_hreadyout     hclk
+    ahb_hrdata[0]     hclk
 }
 
 # Each probed port gets a virtual clock of its own, with the period of the
@@ -103,6 +105,49 @@ proc views_port_slacks {probes launch {scene ""}} {
                 error "no $check path at port $port"
             }
             lappend rows [list $port $clock $check [format %.1f $worst]]
+        }
+    }
+    return $rows
+}
+
+# Combinational probes: an input, an output and the clock whose period
+# times the path between them
+set views_through {
+    ahb_hwdata[0] ahb_hreadyout hclk
+}
+
+# Each combinational probe gets a clock of its own on both ports, with the
+# period of the clock that times it
+proc views_through_probes {probes} {
+    foreach {input output clock} $probes {
+        set probe "through_[regsub -all {\W} $input {}]_[regsub -all {\W} $output {}]"
+        create_clock -name $probe -period [get_property [get_clocks $clock] period]
+        set_input_delay 0 -clock $probe -add_delay [get_ports $input]
+        set_output_delay 0 -clock $probe -add_delay [get_ports $output]
+    }
+}
+
+# Setup and hold slack from each combinational probe's input to its output,
+# as rows of {input output clock check slack_ps}
+proc views_through_slacks {probes {scene ""}} {
+    set scenes {}
+    if {$scene ne ""} {
+        set scenes [list -scenes $scene]
+    }
+    set rows {}
+    foreach {input output clock} $probes {
+        set probe "through_[regsub -all {\W} $input {}]_[regsub -all {\W} $output {}]"
+        foreach {check kind} {setup max hold min} {
+            set ends [find_timing_paths -from [get_clocks $probe] -to [get_clocks $probe] {*}$scenes \
+                -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $ends] != 1} {
+                error "no $check path from $input to $output"
+            }
+            set end [lindex $ends 0]
+            if {[get_full_name [$end pin]] ne $output} {
+                error "the $check path from $input ends at [get_full_name [$end pin]], not $output"
+            }
+            lappend rows [list $input $output $clock $check [format %.1f [sta::time_sta_ui [$end slack]]]]
         }
     }
     return $rows

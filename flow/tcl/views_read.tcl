@@ -1,8 +1,10 @@
 # Consistency read of the hand-off views
 #
-# The abstract and both timing models are read as one macro in a wrapper that
-# brings every pin out. The probed ports are then timed on the models exactly
-# as views_liberty.tcl timed them on the flat block at the same corner.
+# The abstract and the timing models are read as one macro in a wrapper that
+# brings every pin out, the late model of each corner with -max and the early
+# one with -min. The probed ports are then timed on the models exactly as
+# views_liberty.tcl timed them on the flat block at the same corner, and the
+# read fails where a model is more than 1 ps optimistic.
 
 source [file join [file dirname [info script]] views_common.tcl]
 
@@ -56,7 +58,8 @@ views_written $wrapper
 
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner [views_input WRP_VIEWS_LIB_$corner]
+    read_liberty -corner $corner -max [views_input WRP_VIEWS_LIB_${corner}_MAX]
+    read_liberty -corner $corner -min [views_input WRP_VIEWS_LIB_${corner}_MIN]
 }
 read_verilog $wrapper
 link_design wrp_wrapper
@@ -66,16 +69,20 @@ set lines {}
 set pin_count [expr {[llength [$master getMTerms]] - [llength $supplies]}]
 lappend lines [format "abstract: %.2f x %.2f um, %d signal pins, supplies %s" \
     [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] $pin_count [join $supplies {, }]]
-foreach corner $corners {
-    set library [get_name [lindex [get_libs wrp_$corner] 0]]
+foreach library [concat {*}[lmap corner $corners {list wrp_${corner}_max wrp_${corner}_min}]] {
+    if {[llength [get_libs -quiet $library]] != 1} {
+        error "no library $library among the models"
+    }
     set missing {}
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ni {POWER GROUND} && [get_lib_pins -quiet $library/wrp/[$mterm getName]] eq ""} {
             lappend missing [$mterm getName]
         }
     }
-    lappend lines [format "model %s: %d of the %d signal pins of the abstract found %s" \
-        $corner [expr {$pin_count - [llength $missing]}] $pin_count [lrange $missing 0 9]]
+    if {[llength $missing] > 0} {
+        error "$library lacks [llength $missing] pins of the abstract: [lrange $missing 0 9]"
+    }
+    lappend lines [format "model %s: all %d signal pins of the abstract found" $library $pin_count]
 }
 
 # Clocks, from the block's own figures
@@ -101,6 +108,10 @@ foreach corner $corners {
                 lassign $line kind port clock check slack
                 dict set block_figures $corner $port $check $slack
             }
+            through {
+                lassign $line kind input output clock check slack
+                dict set block_figures $corner "$input>$output" $check $slack
+            }
             default {
                 error "unknown line in the block's port figures: $line"
             }
@@ -109,29 +120,52 @@ foreach corner $corners {
     close $channel
 }
 views_port_probes $views_probes
+views_through_probes $views_through
 
 # Table
+set limit 1.0
 lappend lines ""
 lappend lines "Slack at the port against a clock of its own with no external delay, derate or uncertainty (ps)."
 lappend lines "Input setup time = period - setup slack, hold time = -hold slack;"
 lappend lines "output delay = period - setup slack (latest), hold slack (earliest)."
+lappend lines "A model is optimistic where its slack exceeds the block's; more than $limit ps fails."
 lappend lines ""
-lappend lines [format "%-6s %-16s %-4s %-8s %-5s %9s %9s %7s" corner port dir clock check block model diff]
+lappend lines [format "%-6s %-30s %-4s %-8s %-5s %9s %9s %7s  %s" corner port dir clock check block model diff verdict]
+set optimistic {}
 foreach corner $corners {
+    set rows {}
     foreach row [views_port_slacks $views_probes clock $corner] {
         lassign $row port clock check model
+        set direction [expr {[get_property [get_ports $port] direction] eq "input" ? "in" : "out"}]
+        lappend rows [list $port $direction $clock $check $model]
+    }
+    foreach row [views_through_slacks $views_through $corner] {
+        lassign $row input output clock check model
+        lappend rows [list "$input>$output" through $clock $check $model]
+    }
+    foreach row $rows {
+        lassign $row port direction clock check model
         if {![dict exists $block_figures $corner $port $check]} {
             error "no block figure for $port $check at $corner"
         }
         set block [dict get $block_figures $corner $port $check]
-        set direction [expr {[get_property [get_ports $port] direction] eq "input" ? "in" : "out"}]
-        lappend lines [format "%-6s %-16s %-4s %-8s %-5s %9.1f %9.1f %7.1f" \
-            $corner $port $direction $clock $check $block $model [expr {$model - $block}]]
+        set diff [expr {$model - $block}]
+        set verdict [expr {$diff > $limit ? "optimistic" : "safe"}]
+        if {$diff > $limit} {
+            lappend optimistic "$corner $port $check"
+        }
+        lappend lines [format "%-6s %-30s %-4s %-8s %-5s %9.1f %9.1f %7.1f  %s" \
+            $corner $port $direction $clock $check $block $model $diff $verdict]
     }
 }
+lappend lines ""
+lappend lines "[llength $optimistic] optimistic by more than $limit ps"
 
 set channel [open $report w]
 puts $channel [join $lines "\n"]
 close $channel
 puts [join $lines "\n"]
 views_written $report
+if {[llength $optimistic] > 0} {
+    error "the models are optimistic at [join $optimistic {, }]"
+}
