@@ -52,9 +52,9 @@ ci: model-check cases-check lint xcheck xcheck-selftest bench-signoff place floo
 # Every stage to GDS, the project's own checks, then the whole sign-off run
 # The hand-off views read the sign-off run's extraction, so they follow it
 # whatever its verdict, and the verdict is make's status.
-signoff: $(FLOW_SIGNED_DONE) xcheck targets-check scan-shift scan-shift-selftest loop-final flow-image-final
+signoff: $(FLOW_SIGNED_DONE) xcheck targets-check scan-shift scan-shift-selftest loop-final flow-image-final flow-pictures
 	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --out build/signoff/full; \
-		status=$$?; $(MAKE) --no-print-directory views views-read loop-corners || exit 1; exit $$status
+		status=$$?; $(MAKE) --no-print-directory views views-read views-read-selftest loop-corners || exit 1; exit $$status
 
 # The stepper loop's worst paths at each corner, on the placed and final databases
 loop-place: $(FLOW_STAMPS)/place.done

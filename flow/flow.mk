@@ -129,7 +129,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/final.done
 	$(FLOW_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-gds
 	cp $< $@
 
-.PHONY: synth floorplan place cts route final eco flow-force flow-image flow-image-final flow-heat floorplan-check floorplan-check-bad targets-check scan-shift scan-shift-selftest flow-clean
+.PHONY: synth floorplan place cts route final eco flow-force flow-image flow-image-final flow-pictures flow-heat floorplan-check floorplan-check-bad targets-check scan-shift scan-shift-selftest flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
@@ -153,6 +153,24 @@ runs/wrp_final.png: $(FLOW_SIGNED_DONE) flow/tcl/image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IMAGE=$(CURDIR)/$@ FLOW_ODB=$(FLOW_SIGNED) \
 		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/tcl/image.tcl \
 		> $(FLOW_LOGS)/image_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/image_final.log; exit 1; }
+
+# Pictures of the final layout without fill: cells by unit, and the clock trees.
+# Both are written into the build folder first, so that a failed run leaves
+# neither picture in runs/ newer than its inputs.
+FLOW_PICTURES := $(FLOW_BUILD)/pictures
+
+flow-pictures: runs/wrp_units.png runs/wrp_clock.png
+runs/wrp_units.png runs/wrp_clock.png &: $(FLOW_SIGNED_DONE) flow/tcl/layout_dump.tcl flow/layout_pictures.py
+	mkdir -p runs $(FLOW_PICTURES) $(FLOW_LOGS)
+	rm -f $(FLOW_PICTURES)/wrp_units.png $(FLOW_PICTURES)/wrp_clock.png
+	FLOW_ODB=$(FLOW_SIGNED) FLOW_LAYOUT_DUMP=$(FLOW_PICTURES)/layout.txt \
+		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/tcl/layout_dump.tcl \
+		> $(FLOW_LOGS)/layout_dump.log 2>&1 || { tail -20 $(FLOW_LOGS)/layout_dump.log; exit 1; }
+	$(FLOW_PYTHON) flow/layout_pictures.py $(FLOW_PICTURES)/layout.txt \
+		$(FLOW_PICTURES)/wrp_units.png $(FLOW_PICTURES)/wrp_clock.png \
+		> $(FLOW_LOGS)/layout_pictures.log 2>&1 || { tail -20 $(FLOW_LOGS)/layout_pictures.log; exit 1; }
+	test -s $(FLOW_PICTURES)/wrp_units.png && test -s $(FLOW_PICTURES)/wrp_clock.png
+	cp $(FLOW_PICTURES)/wrp_units.png $(FLOW_PICTURES)/wrp_clock.png runs/
 
 # Cell density and estimated congestion of the south-west corner after global route
 flow-heat: runs/corner_grt_density.png
