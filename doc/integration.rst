@@ -20,8 +20,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the signed database (``VIEWS_ODB``,
-by default the final stage's ``6_final.odb``, since the timing ECO is no longer part of
-``make signoff``) and the parasitics of the sign-off extraction
+by default the timing ECO's ``eco/6_final.odb``) and the parasitics of the sign-off extraction
 (``VIEWS_SPEF_DIR``). The Liberty models are written one corner a session from the
 sign-off's functional constraints, and each mode's SDC view is read with SS and FF loaded
 together.
@@ -46,10 +45,14 @@ together.
    * - netlist with supplies
      - ``wrp_pg.v``
      - ``write_verilog -include_pwr_gnd`` with every cell, for LVS of the SoC
-   * - timing models
-     - ``wrp_SS.lib``, ``wrp_FF.lib``
-     - ``write_timing_model``, one session a corner with only that corner's Liberty, its SPEF and
-       the functional SDC without ``set_driving_cell``
+   * - timing models, late
+     - ``wrp_SS_max.lib``, ``wrp_FF_max.lib``
+     - read with ``read_liberty -max`` (setup): each output arc holds the block's latest
+       arrival and slew at each load
+   * - timing models, early
+     - ``wrp_SS_min.lib``, ``wrp_FF_min.lib``
+     - read with ``read_liberty -min`` (hold): each output arc holds the block's earliest
+       arrival and slew at each load
    * - parasitics
      - ``wrp_SS.spef``, ``wrp_FF.spef``
      - the sign-off extraction (ASAP7 has one set of extraction rules, so both are the same)
@@ -57,9 +60,33 @@ together.
      - ``wrp_func.sdc``, ``wrp_shift.sdc``
      - each mode's SDC read on the final layout with SS and FF loaded, then ``write_sdc``
 
-``make views-read`` reads the abstract and both models as one macro in a wrapper and times a
-few ports on them against the flat block (below). ``make loop-corners`` writes the stepper
-loop's worst paths and the clock arrival at SS, TT and FF into ``build/views/loop.rpt``.
+Each corner has a late and an early model, because one Liberty file cannot serve both
+checks here. ``write_timing_model`` gives every output one arc, with the latest arrival, and
+OpenSTA keeps only the first of two arcs between the same pins, so a second, early arc in the
+same file is ignored. The pair is written in one session a corner with only that corner's
+Liberty, its SPEF and the functional SDC without ``set_driving_cell`` and port delays
+(``flow/tcl/views_liberty.tcl``). ``write_timing_model`` gives the skeleton: ports, pin
+capacitances, the input setup and hold arcs (the worst margin, which serves both checks) and the
+clock tree arcs. The output arcs' tables are then replaced by the block's own figures. Each
+load point of a table is timed on the block, with the point less the output pin's own
+capacitance as the port's external load, and holds the latest (max model) or earliest (min
+model) arrival and slew from the clock or the combinational input. Points below the pin's own
+capacitance cannot occur at the SoC, so they are moved to points between it and the first point
+above. A check in the same session fails if any output's worst arrival at zero external load,
+from any startpoint, is not one of its arcs.
+
+Both models are needed at each corner, read as ``read_liberty -max wrp_SS_max.lib`` and
+``read_liberty -min wrp_SS_min.lib`` (with ``-corner`` where several corners are defined). A
+tool that reads only one Liberty file per corner should get the max model for setup, and hold
+must then come from the min model in a second analysis or from flat timing.
+
+``make views-read`` reads the abstract and each corner's pair as one macro in a wrapper and
+times the probed ports and the ``ahb_hwdata[0]`` to ``ahb_hreadyout`` path on them against the
+flat block, setup and hold at SS and FF (below). It fails where a model's slack is more than
+1 ps larger than the block's. ``make views-read-selftest`` repeats the read with each early
+model replaced by the late one and passes only if that read fails. ``make loop-corners``
+writes the stepper loop's worst paths and the clock arrival at SS, TT and FF into
+``build/views/loop.rpt``.
 
 Outline and pins
 ----------------
@@ -190,8 +217,37 @@ changed or the SoC agrees to that smaller share, the split between the levels is
      - 1.64% (10.3 mV)
      - signoff ``ir``, fourth full pass, runs/fourth_pass.rst (estimate)
    * - power at SS on the reference workload
-     - 85.3 mW
+     - 85.3 mW, of which 62.15 mW in the macros (split below)
      - signoff ``power``, fourth full pass, runs/fourth_pass.rst (estimate)
+
+The sign-off's power check (workload ``test=workload,case=ref``, functional mode, SS) splits
+the block's power by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - mW
+   * - macros
+     - 62.15 = 47.15 from the macros' own Liberty (45.74 internal, 0.26 switching, 1.16
+       leakage) + 15.0 stated
+   * - clock
+     - 4.27
+   * - sequential
+     - 6.42
+   * - combinational
+     - 12.47
+   * - standard cells in all
+     - 23.17 (leakage 0.91)
+
+The check adds the specification's 1.5 mW for each bank and 3 mW for the mesh RAM to what the
+kit's placeholder Liberty of the macros gives. That Liberty charges 1.345 pJ for every edge on
+every macro clock pin, and all 17 of them (``rclk`` and ``wclk`` of each bank, ``clk`` of the
+mesh RAM) are driven every ``core_clk`` cycle, so each bank reads 5.38 mW and the mesh RAM
+2.69 mW whatever they do. The static drop above was computed with these powers, about 7.0 mW
+for each bank and 5.8 mW for the mesh RAM, not with the 1.5 and 3 mW that the specification
+takes for analysis. The drop is worst at the banks (``gen_bank[6]`` on VDD, ``gen_bank[4]`` on
+VSS), so the block's share of the 2% is an upper bound on these views.
 
 Clocks
 ------
@@ -348,7 +404,8 @@ the worst output setup path of the block; runs/fourth_pass.rst), so it takes abo
 
 The table below gives each probed port's timing on the flat block as ``make views-read``
 measured it, against the clock edge at the block's clock port with no derate or uncertainty.
-Setup and hold times are for inputs, and latest and earliest delays for outputs.
+Setup and hold times are for inputs, and latest and earliest delays for outputs. The last row
+is the path through logic from ``ahb_hwdata[0]`` to ``ahb_hreadyout``.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +421,12 @@ Setup and hold times are for inputs, and latest and earliest delays for outputs.
      - 190.3
      - 11.8
      - 115.1
+     - ``make views-read``, fourth full pass, runs/fourth_pass.rst
+   * - ``m_axi_rdata[248]`` in
+     - 28.4
+     - 234.4
+     - -5.6
+     - 153.9
      - ``make views-read``, fourth full pass, runs/fourth_pass.rst
    * - ``m_axi_arvalid`` out
      - 552.6
@@ -407,15 +470,31 @@ Setup and hold times are for inputs, and latest and earliest delays for outputs.
      - 380.4
      - 230.2
      - ``make views-read``, fourth full pass, runs/fourth_pass.rst
+   * - ``ahb_hrdata[0]`` out
+     - 933.0
+     - 442.3
+     - 490.6
+     - 245.2
+     - ``make views-read``, fourth full pass, runs/fourth_pass.rst
+   * - ``ahb_hwdata[0]`` to ``ahb_hreadyout``
+     - 280.2
+     - 262.8
+     - 145.8
+     - 130.5
+     - ``make views-read``, fourth full pass, runs/fourth_pass.rst
 
-On the Liberty models the input setup and hold times equal these exactly. The latest output
-delays are 5.7 to 14.0 ps later than the block's, which is on the safe side. The models have only
-one clock-to-output arc for each output, the latest, so their earliest output delay is too late
-by 12 to 27 ps on the ``core_clk`` outputs and by 146 ps (FF) to 262 ps (SS) on
-``ahb_hreadyout``. Hold at the SoC's registers that capture our outputs must therefore be
-judged on the earliest delays above, or on flat timing with ``wrp.v`` and the SPEF, never on
-the models alone. The models also leave out the 5% derates and the 10% on the SRAMs, which the
-SoC applies in its own analysis.
+On the models, read with ``-max`` and ``-min``, every figure of this table is within 0.1 ps
+of the block's at both corners, and none is optimistic (``build/views/read.rpt``). The
+comparison is made at the SDC's 5 fF load. At other loads the tables are exact at their load
+points and interpolated linearly between them. The models leave out the 5% derates and the 10%
+on the SRAMs, which the SoC applies in its own analysis.
+
+Release 1.0 had only one model per corner, written by ``write_timing_model`` alone. Its output
+arcs carried the latest arrival, so its earliest output delay was 12 to 27 ps late on the
+``core_clk`` outputs and 146 ps (FF) to 262 ps (SS) late on ``ahb_hreadyout``, which is
+optimistic for hold at the SoC. Its tables also added load to the output driver as if the wire
+inside the block had no resistance, so at large loads its latest delay was up to 1.4 ns early
+(``scan_out[0]`` at 737 fF). Those models must not be used.
 
 Stepper loop
 ------------
@@ -529,8 +608,9 @@ cells. These figures rest on it and are estimates:
 * every timing path into or out of a tile-buffer bank or the mesh RAM, at SS and FF, and the
   arcs of the Liberty models that such paths set;
 * the power of the block, since the macros have no characterized power view;
-* the static drop, in which each bank draws the specification's 1.5 mW for analysis and the
-  mesh RAM 3 mW.
+* the static drop, in which each bank draws about 7.0 mW and the mesh RAM 5.8 mW (the macros'
+  placeholder Liberty plus the specification's 1.5 and 3 mW, see Supply), so the drop is an
+  upper bound on these views.
 
 The stepper loop does not pass through a macro. The SoC's own analysis should keep the 10%
 derate on the macros' paths until characterized views exist.

@@ -494,3 +494,66 @@ would take about a third more cycles at the same rate per lane (about 46,700 ins
 lane's 609.4 um2 stands for about 1,090 um2 of core, or 4.8% of the 22,771 um2 core. The outline
 was sized on the four-lane netlist and is fixed since RTL freeze, so dropping a lane now would
 only lower the utilization and would not shrink the die.
+
+Floorplan
+---------
+
+The die is 187.11 x 125.28 um (ratio 1.49) and the data flows from west to east. The mesh RAM
+stands in the north-west corner with its pins facing east, toward the scheduler, which sits
+between it and the banks. The AXI read pins come in on the west edge below the mesh RAM. The
+eight tile-buffer banks stand in two rows of four in the middle third of the die, the north
+row flush with the north edge and the south row flush with the south edge. Their pins face
+east into channels of at least 8 um. Macros keep R0 or MY, because their pins are on M4 along
+one vertical edge. The stream pins are on the east edge. The other pins are on the south edge,
+west of the south bank row: sideband, scan and ``core_rst_n`` at the west end, then
+``core_clk``, then the AHB slave and ``hclk``. The units are left to the placer. On the signed
+database the window lies between the two bank rows, the lanes fill the east third and the
+packer runs along the east edge.
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over the whole core
+and the macros, and M8 and M9 for power only. The M5 pitch of 5.4 um puts a VDD and VSS pair
+into every bank channel, and each macro gets a pair of its own every 2.16 um. The ``core_clk``
+tree roots near the die's centre, the macros' clock pins hang on the register tree, and the
+``hclk`` tree stays in the south-west with the AHB slave.
+
+The macro and pin scripts (``flow/tcl/macros.tcl``, ``flow/tcl/pins.tcl``) and the grid script
+(``flow/tcl/pdn.tcl``) place all this by query. runs/layout_pictures.rst shows where the units
+landed on the signed database.
+
+Power
+-----
+
+The static drop limit is 2% per rail at SS. For the drop analysis the specification takes
+1.5 mW for each 128x64 bank and 3 mW for the 256x128 mesh RAM.
+
+The sign-off's power check on the signed database (fourth full pass, runs/fourth_pass.rst;
+workload ``test=workload,case=ref``, functional mode, SS) splits the block's 85.3 mW as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - mW
+   * - macros
+     - 62.15 = 47.15 from the macros' own Liberty (45.74 internal, 0.26 switching, 1.16
+       leakage) + 15.0 stated
+   * - clock
+     - 4.27
+   * - sequential
+     - 6.42
+   * - combinational
+     - 12.47
+   * - standard cells in all
+     - 23.17 (leakage 0.91)
+
+The check adds the specification's 1.5 and 3 mW to what the kit's placeholder Liberty of the
+macros gives. That Liberty charges 1.345 pJ for every edge on every macro clock pin, and all 17
+of them (``rclk`` and ``wclk`` of each bank, ``clk`` of the mesh RAM) are driven every
+``core_clk`` cycle, so each bank reads 5.38 mW and the mesh RAM 2.69 mW whatever they do. The
+macro figure is therefore an estimate on placeholder views, not a measurement of the banks'
+activity.
+
+The static drop on these views (1.62% on VDD and 1.64% on VSS, worst at the banks) was
+computed with these powers, about 7.0 mW for each bank (5.5 from its Liberty and 1.5 stated)
+and 5.8 mW for the mesh RAM, not with the 1.5 and 3 mW that the specification takes for
+analysis. The block's share of the 2% is therefore an upper bound on these views.

@@ -149,3 +149,7 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - passes
      - 10,256 (signoff)
      - :doc:`fourth_pass`
+
+Two records cover work on the fourth pass's signed database that ran no stage of the flow:
+:doc:`timing_models` (the late and early Liberty models of release 1.0.1) and
+:doc:`layout_pictures` (the pictures without fill).

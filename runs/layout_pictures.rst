@@ -184,9 +184,9 @@ their pins.
 Placement against the floorplan
 -------------------------------
 
-The specification has no floorplan section. The plan is written in the macro and pin placement
-scripts (``flow/tcl/macros.tcl`` and ``flow/tcl/pins.tcl``, quoted below) and its result in the
-integration notes (Outline and pins). The macros and pins are where the plan puts them. The
+The plan is given in the specification (Floorplan) and in the comments of the macro and pin
+placement scripts (``flow/tcl/macros.tcl`` and ``flow/tcl/pins.tcl``, quoted below), and its
+result in the integration notes (Outline and pins). The macros and pins are where the plan puts them. The
 plan places no unit except the scheduler, and the measured order of the units from west to east
 follows the data flow except for the fill.
 

@@ -9,7 +9,10 @@ the per-frame region tables arrive over AHB-Lite. Four bilinear lanes fed by a c
 stepper (the block's single-cycle loop) read eight double-buffered tile-buffer banks, and one
 more SRAM holds the mesh.
 
-![final layout](runs/wrp_final.png)
+![final layout, cells coloured by unit](runs/wrp_units.png)
+
+The picture shows the signed database without fill, its cells coloured by unit
+(runs/layout_pictures.rst; the clock trees are in runs/wrp_clock.png).
 
 ## Status
 
@@ -56,8 +59,10 @@ What the sign-off does not cover, or covers only as an estimate (its notes in th
 * Hold at FF passes by 3.0 ps (``m_axi_rdata[248]`` into the fill), little margin for the
   SoC's own flat analysis.
 * The block takes 1.64% of the 2% static drop itself, so the split with the SoC's grid is open
-  (doc/integration.rst). The timing models' earliest output arcs are late: hold at the SoC's
-  capturing registers must come from the flat figures.
+  (doc/integration.rst). That drop was computed with about 7 mW a bank (the placeholder
+  Liberty's clock power plus the stated 1.5 mW), so it is an upper bound on these views.
+* Release 1.0's timing models had only the latest output arcs, optimistic for hold at the SoC.
+  Release 1.0.1 replaces them (below).
 
 **RTL freeze.** The RTL of 01984d9 is frozen, with the outline die 187.11 x 125.28 um
 (23,441 um2, ratio 1.49, about 3:2), core 184.95 x 123.12 um, sized at 56.0% starting
@@ -82,15 +87,35 @@ multiplexers, with no change of function.
 | routing, DRC, LVS | clean | 0 violations, 0 opens, 0 shorts; DRC passes; LVS (traced) 0 shorts, 0 opens | full signoff run, fourth pass |
 | slew, capacitance | 0.32 ns, Liberty | 0 pins over (worst 0.284 ns at SS) | full signoff run, fourth pass |
 | IR drop | 2% | 1.62% VDD, 1.64% VSS | full signoff run, fourth pass |
-| power | reported | 85.3 mW (macros at their stated power, an estimate) | full signoff run, fourth pass |
+| power | reported | 85.3 mW on placeholder macro views, an estimate (split below) | full signoff run, fourth pass |
+| timing models | safe for setup and hold | 0 probed checks optimistic by more than 1 ps; all within 0.1 ps of the block at SS and FF | `make views-read`, fourth pass database |
+
+The sign-off's power check (workload `test=workload,case=ref`, functional mode, SS, fourth
+pass) splits the 85.3 mW by class:
+
+| class | mW |
+|---|---|
+| macros | 62.15 = 47.15 from the macros' own Liberty (45.74 internal, 0.26 switching, 1.16 leakage) + 15.0 stated |
+| clock | 4.27 |
+| sequential | 6.42 |
+| combinational | 12.47 |
+| standard cells in all | 23.17 (leakage 0.91) |
+
+The check adds the specification's 1.5 mW a bank and 3 mW for the mesh RAM to what the kit's
+placeholder Liberty gives. That Liberty charges 1.345 pJ for each edge on every macro clock
+pin, and all 17 of them (`rclk` and `wclk` of each bank, `clk` of the mesh RAM) toggle every
+`core_clk` cycle, so each bank reads 5.38 mW and the mesh RAM 2.69 mW whatever they do. The
+static drop (1.62% / 1.64%, worst at the banks) was computed with about 7.0 mW a bank, not the
+1.5 mW that the specification takes for analysis, so the block's share of the 2% is an upper
+bound on these views.
 
 The block is flat, so flat timing across a hierarchy does not apply to it. The SDC sets no
 clock-path slew limit, so no own clock-slew script is needed; signoff's clocks check measures
 the 60 ps target. `make signoff` rebuilds every stage from a clean checkout, runs the timing
 ECO (`flow/tcl/eco.tcl`: the cells of every path under +10 ps move to their SLVT flavour, which
 has the same size and pins, so nothing is routed again), then the four-state check, the targets
-check, the scan shift simulation and its self-test, the loop report, the layout picture, the
-full `signoff run` on the ECO's database and the hand-off views. Hold at FF passes with 3.0 ps
+check, the scan shift simulation and its self-test, the loop report, the layout pictures, the
+full `signoff run` on the ECO's database and the hand-off views with their read and its self-test. Hold at FF passes with 3.0 ps
 to spare.
 
 ## Hand-off views
@@ -106,12 +131,19 @@ the sign-off run.
 | abstract | `wrp.lef` | `write_abstract_lef -bloat_occupied_layers`, VDD and VSS pins on M9 (checked) |
 | netlist | `wrp.v` | `write_verilog` without fill, decap and tap cells or supplies |
 | netlist with supplies | `wrp_pg.v` | `write_verilog -include_pwr_gnd`, every cell, for LVS |
-| timing models | `wrp_SS.lib`, `wrp_FF.lib` | `write_timing_model`, one session a corner, that corner's Liberty and SPEF, functional SDC without `set_driving_cell` |
+| timing models, late (setup) | `wrp_SS_max.lib`, `wrp_FF_max.lib` | read with `read_liberty -max`; `write_timing_model`'s skeleton, output arcs holding the block's latest arrival and slew at each load point |
+| timing models, early (hold) | `wrp_SS_min.lib`, `wrp_FF_min.lib` | read with `read_liberty -min`; the same skeleton, output arcs holding the block's earliest arrival and slew at each load point |
 | parasitics | `wrp_SS.spef`, `wrp_FF.spef` | the sign-off extraction |
 | constraints | `wrp_func.sdc`, `wrp_shift.sdc` | each mode's SDC read on the layout, then `write_sdc` |
 
-`make views-read` times a few ports on the abstract and models against the flat block
-(`build/views/read.rpt`). `make loop-corners` writes the stepper loop and the clock arrival at
+Each corner needs both models, because OpenSTA keeps only the first of two arcs between the
+same pins, so one file cannot carry a late and an early arc. Both are written one session a
+corner (`flow/tcl/views_liberty.tcl`) from that corner's Liberty and SPEF and the functional
+SDC without `set_driving_cell` and port delays. `make views-read` times the probed ports and
+the `ahb_hwdata[0]` to `ahb_hreadyout` path on the abstract and each corner's pair against the
+flat block, setup and hold at SS and FF (`build/views/read.rpt`), and fails where a model is
+more than 1 ps optimistic. `make views-read-selftest` repeats it with the late model in place
+of the early one, which must fail. `make loop-corners` writes the stepper loop and the clock arrival at
 SS, TT and FF (`build/views/loop.rpt`). doc/integration.rst holds the integration notes, with the fourth pass's
 figures.
 
@@ -141,7 +173,7 @@ shift simulation.
 | `constraints/` | SDC by mode (`wrp_func.sdc`, `wrp_shift.sdc`) |
 | `flow/` | the physical flow: ORFS stages driven by `flow/flow.mk`, with our Tcl hooks |
 | `signoff/` | sign-off configuration and the specification's limits; open items would stand in `pending` (none now) |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records and the layout pictures |
 
 ## Tools
 
@@ -160,6 +192,7 @@ missing.
 | `make synth floorplan place cts route final eco` | the flow stage by stage, each rerun when its inputs' content changes; `eco` is the timing ECO on the routed database (Vt swaps), the last stage of `make signoff` |
 | `make flow-heat` | cell density and estimated congestion of the south-west corner after global route |
 | `make unit-size` | cells and area by unit from a hierarchical synthesis (doc/spec.rst) |
-| `make views`, `make views-read`, `make loop-corners` | hand-off views, their consistency read, the stepper loop at SS, TT and FF |
+| `make views`, `make views-read`, `make views-read-selftest`, `make loop-corners` | hand-off views, their consistency read and its failing self-test, the stepper loop at SS, TT and FF |
+| `make flow-pictures` | the pictures of the signed database without fill (`runs/wrp_units.png`, `runs/wrp_clock.png`) |
 | `make loop-place`, `make loop-final` | the stepper loop's worst paths at the slow and fast corners |
 | `make signoff` | every stage to GDS, the project's own checks, the full sign-off run, then the views |
