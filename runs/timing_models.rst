@@ -86,6 +86,24 @@ Results
 The read now covers ten ports and the ``ahb_hwdata[0]`` to ``ahb_hreadyout`` path, setup and
 hold at SS and FF, at the SDC's 5 fF load.
 
+Release run
+-----------
+
+A fresh clone of d0327ff beside the checkout, on the build folder of the fourth full pass, ran
+one ``make signoff``. Every stage key matched, so no stage ran again. The project's checks, the
+full ``signoff run``, the pictures, the views, the read and its self-test ran, in 29 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS wrp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   0 optimistic by more than 1.0 ps
+   12 optimistic by more than 1.0 ps
+   views-read-selftest: the read failed on late models only, as it must
+
+``signoff run --release`` in the same clone then gave the same verdict with ``release`` true
+(15 minutes). The figures equal the fourth pass's (setup +21.4 ps at SS, hold +3.0 ps at FF,
+85.32 mW, 76,733 cells).
+
 Not checked
 -----------
 

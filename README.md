@@ -16,18 +16,36 @@ The picture shows the signed database without fill, its cells coloured by unit
 
 ## Status
 
-The design is **signed off** and released as 1.0 at 5939565 (below): one `make signoff` in a fresh clone of main beside the checkout,
-from an empty build folder, ran every stage to GDS, the timing ECO, the project's own checks,
-the full `signoff run` in both modes and the hand-off views, and gave
+The design is **signed off**. Release 1.0.1 (d0327ff, below) hands over the same signed
+database as release 1.0 with corrected views and documents. One `make signoff` in a fresh
+clone of d0327ff beside the checkout, on the build folder of the fourth full pass, rebuilt no
+stage (every stage key matched), ran the project's own checks, the full `signoff run` in both
+modes, the pictures and the views with their read and its self-test, and gave
 
     SIGNOFF PASS wrp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-at b6e76f1 (runs/fourth_pass.rst, the fourth full pass; the stages after placement ran at the
-commits that record names). `signoff/pending` is gone: nothing is open. The figures below come
-from that run. The third pass had left port skew open (60.3 ps at SS against 50); the
-clock-tree stage now keeps port registers near their clock's mean arrival (38.5 ps at SS), and
-the ECO moves the cells of the last setup misses to SLVT (37 cells, nothing rerouted). CI
-(`.ci/run` in a fresh clone with an empty HOME) passed on e386a83 in about 17 minutes.
+That database was built by one `make signoff` from an empty build folder at b6e76f1
+(runs/fourth_pass.rst, the fourth full pass; the stages after placement ran at the commits
+that record names). `signoff/pending` is gone: nothing is open. The figures below come from
+the fourth pass and were read again, unchanged, in the 1.0.1 run.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit d0327ff, on the database of release 1.0. `signoff run --release` in the
+same clone on the same database gave **SIGNOFF PASS** with the release bars (29 checks passed,
+release true, nothing open). It changes no cell, wire or constraint of the block:
+
+* The timing models come as a late and an early model per corner (`wrp_SS_max.lib` with
+  `wrp_SS_min.lib`, `wrp_FF_max.lib` with `wrp_FF_min.lib`), read with `read_liberty -max` and
+  `-min`. Release 1.0's single models were optimistic for hold at the SoC by 12 to 262 ps and,
+  at large loads, early for setup by up to 1.4 ns; they must not be used. `make views-read`
+  now fails where a model is more than 1 ps optimistic, and on the ten probed ports and the
+  `ahb_hwdata[0]` to `ahb_hreadyout` path the models are within 0.1 ps of the block at SS and
+  FF (runs/timing_models.rst).
+* The power figure is split by class below, with what the placeholder macro views put into it
+  and into the static drop.
+* `make signoff` draws the signed database without fill, by unit and with its clock trees
+  (runs/layout_pictures.rst), and the specification gains its floorplan and power sections.
 
 ## Release 1.0
 
