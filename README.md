@@ -27,7 +27,8 @@ modes, the pictures and the views with their read and its self-test, and gave
 That database was built by one `make signoff` from an empty build folder at b6e76f1
 (runs/fourth_pass.rst, the fourth full pass; the stages after placement ran at the commits
 that record names). `signoff/pending` is gone: nothing is open. The figures below come from
-the fourth pass and were read again, unchanged, in the 1.0.1 run.
+the fourth pass and were read again, unchanged, in the 1.0.1 run. CI (`.ci/run` in a fresh
+clone with an empty HOME) passed on 48904fc in about 14 minutes.
 
 ## Release 1.0.1
 
