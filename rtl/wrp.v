@@ -346,12 +346,13 @@ module wrp (
 
     // mesh RAM
     wrp_mesh_ram u_mesh (
-        .clk   (core_clk),
-        .ce    (mesh_ce),
-        .we    (mesh_we),
-        .addr  (mesh_addr),
-        .wdata (mesh_wdata),
-        .rdata (mesh_rdata)
+        .clk     (core_clk),
+        .scan_en (scan_en),
+        .ce      (mesh_ce),
+        .we      (mesh_we),
+        .addr    (mesh_addr),
+        .wdata   (mesh_wdata),
+        .rdata   (mesh_rdata)
     );
 
     // read data intake and tile-buffer writes
@@ -385,13 +386,14 @@ module wrp (
     generate
         for (b = 0; b < 8; b = b + 1) begin : gen_bank
             wrp_regfile_128x64 u_bank (
-                .clk   (core_clk),
-                .wen   (bank_wen[b]),
-                .waddr (bank_waddr[7*b +: 7]),
-                .wdata (bank_wdata[64*b +: 64]),
-                .ren   (bank_ren[b]),
-                .raddr (bank_raddr[7*b +: 7]),
-                .rdata (bank_rdata[64*b +: 64])
+                .clk     (core_clk),
+                .scan_en (scan_en),
+                .wen     (bank_wen[b]),
+                .waddr   (bank_waddr[7*b +: 7]),
+                .wdata   (bank_wdata[64*b +: 64]),
+                .ren     (bank_ren[b]),
+                .raddr   (bank_raddr[7*b +: 7]),
+                .rdata   (bank_rdata[64*b +: 64])
             );
         end
     endgenerate

@@ -112,3 +112,14 @@ reason = "mesh address, direction and write data are held while mesh_req is high
 scheme = "qualified"
 from = ["u_cfg_sync.rdata_part_reg"]
 reason = "mesh read data is held while mesh_ack is high and taken on the AHB side only after mesh_ack_sync"
+
+# Power on the reference workload (release 1.1): at most 64 mW, and the standard
+# cells no higher than release 1.0's 23.17 mW
+[[goal]]
+figure = "power_mw"
+max = 64
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 23.17

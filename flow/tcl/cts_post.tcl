@@ -133,16 +133,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Macro clock pins onto the register tree
-# Each pin gets a buffer of its own, fed by the net that feeds the nearest
-# leaf buffer, so that it sees a leaf's latency. Hung on a leaf net itself,
-# a bank's 25 fF pin and its wire slowed that leaf by up to 90 ps, and the
-# leaf's flops then launched late into the whole stepper loop.
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# Macro clock gates onto the register tree
+# Each gate takes the net that feeds the leaf buffer nearest its macro pin, so
+# that the macro sees a leaf's latency, and stands beside the pin. Hung on a
+# leaf net itself, a bank's 25 fF pin and its wire slowed that leaf by up to
+# 90 ps, and the leaf's flops then launched late into the whole stepper loop.
 set count 0
 foreach entry $::wrp_macro_clock_pins {
-    lassign $entry iterm port
-    lassign [$iterm getAvgXY] found x y
+    lassign $entry gate_clock port macro_pin
+    lassign [$macro_pin getAvgXY] found x y
     set best ""
     foreach leaf $leaves {
         lassign $leaf leaf_inst leaf_port leaf_x leaf_y
@@ -156,19 +155,15 @@ foreach entry $::wrp_macro_clock_pins {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 941 "no register-tree leaf of $port for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        utl::error FLW 941 "no register-tree leaf of $port for [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
     }
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$count"]
-    set net [odb::dbNet_create $block "clknet_macro_$count"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {$x + 1000}] $y
-    $buffer setPlacementStatus PLACED
+    set gate [$gate_clock getInst]
+    $gate_clock connect [[$best findITerm A] getNet]
+    $gate setLocation [expr {$x + 1000}] $y
+    $gate setPlacementStatus PLACED
     incr count
 }
-utl::info FLW 942 "$count macro clock pins hung on the register tree, each with its own buffer"
+utl::info FLW 942 "$count macro clock gates hung on the register tree beside their pins"
 
 # Constraints with the built tree
 # Port budgets now count from the registers' mean clock arrival.
