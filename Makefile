@@ -9,6 +9,7 @@ all: place
 include flow/flow.mk
 include flow/unit_size.mk
 include flow/views.mk
+include flow/power.mk
 
 # Reference model
 model-check:
@@ -54,7 +55,8 @@ ci: model-check cases-check lint xcheck xcheck-selftest bench-signoff place floo
 # whatever its verdict, and the verdict is make's status.
 signoff: $(FLOW_SIGNED_DONE) xcheck targets-check scan-shift scan-shift-selftest loop-final flow-image-final flow-pictures
 	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --out build/signoff/full; \
-		status=$$?; $(MAKE) --no-print-directory views views-read views-read-selftest loop-corners || exit 1; exit $$status
+		status=$$?; $(MAKE) --no-print-directory views views-read views-read-selftest loop-corners \
+		power-by-unit power-by-unit-selftest || exit 1; exit $$status
 
 # The stepper loop's worst paths at each corner, on the placed and final databases
 loop-place: $(FLOW_STAMPS)/place.done
