@@ -104,6 +104,118 @@ for {set index [expr {[llength $names] - 1}]} {$index >= 0 && [wrp_eco_worst min
     utl::info FLW 966 "$name back to $original for hold"
 }
 
+# Power recovery
+# A cell with a wide setup margin at the slow corner goes one flavour slower
+# (SLVT to LVT, LVT to RVT), which cuts its leakage and internal energy and
+# only adds to hold. Clock-tree cells, flops and gates keep their flavour,
+# and so does a cell whose output slew is already over 100 ps. A swap that
+# takes setup under the ECO's margin goes back, path by path.
+proc wrp_eco_slower {master dont_use} {
+    set name [$master getName]
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base flavour]} {
+        return ""
+    }
+    set target "${base}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]"
+    foreach pattern $dont_use {
+        if {[string match $pattern $target]} {
+            return ""
+        }
+    }
+    set found [[ord::get_db] findMaster $target]
+    if {$found eq "NULL"} {
+        return ""
+    }
+    return $found
+}
+
+set recovery_margins {}
+foreach pair [split $::env(WRP_ECO_RECOVERY_MARGINS) ","] {
+    lassign [split $pair ":"] flavour margin
+    dict set recovery_margins $flavour $margin
+}
+foreach flavour {SL L} {
+    if {![dict exists $recovery_margins $flavour] || ![string is double -strict [dict get $recovery_margins $flavour]]} {
+        utl::error FLW 973 "WRP_ECO_RECOVERY_MARGINS gives no margin for $flavour"
+    }
+}
+set recovered {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[dict exists $swapped [$inst getName]] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} $master_name]} {
+        continue
+    }
+    if {![regexp {_ASAP7_75t_(SL|L)$} $master_name -> flavour]} {
+        continue
+    }
+    set slower [wrp_eco_slower $master $dont_use]
+    if {$slower eq ""} {
+        continue
+    }
+    set keep 0
+    set slack ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            set keep 1
+            break
+        }
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]/[[$iterm getMTerm] getName]]]
+            if {$pin eq ""} {
+                set keep 1
+                break
+            }
+            set pin_slack [get_property $pin slack_max]
+            if {![string is double -strict $pin_slack]} {
+                continue
+            }
+            if {$slack eq "" || $pin_slack < $slack} {
+                set slack $pin_slack
+            }
+            if {[get_property $pin slew_max] > 100} {
+                set keep 1
+            }
+        }
+    }
+    if {$keep || $slack eq "" || $slack < [dict get $recovery_margins $flavour]} {
+        continue
+    }
+    dict set recovered [$inst getName] $master_name
+    $inst swapMaster $slower
+}
+utl::info FLW 970 [format "power recovery: %d cells one flavour slower, worst setup now %+.1f ps" \
+    [dict size $recovered] [wrp_eco_worst max]]
+
+for {set round 1} {$round <= 20 && [wrp_eco_worst max] < $setup_margin} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $setup_margin]
+    set count 0
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set name [get_full_name [$pin instance]]
+            if {[dict exists $recovered $name]} {
+                [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $recovered $name]]
+                dict unset recovered $name
+                incr count
+            }
+        }
+    }
+    utl::info FLW 971 [format "power recovery, round %d: %d cells back on %d paths under %+.1f ps, worst setup now %+.1f ps" \
+        $round $count [llength $ends] $setup_margin [wrp_eco_worst max]]
+    if {!$count} {
+        break
+    }
+}
+utl::info FLW 972 [format "power recovery: %d cells stay one flavour slower" [dict size $recovered]]
+
 set setup_after [wrp_eco_worst max]
 set hold_after [wrp_eco_worst min]
 utl::info FLW 967 [format "after the ECO: %d cells to SLVT, worst setup %+.1f ps, worst hold %+.1f ps" \

@@ -69,7 +69,14 @@ for file in $liberty; do
 done
 timeout 120 yosys -q -l "$out/cells.log" -p "$script write_verilog -noattr $out/cells.v" > /dev/null 2>&1 \
     || fail "yosys could not build the cell models (see $out/cells.log)"
-models="$out/cells.v $root/tb/models/icg_model.v $root/tb/models/fakeregfile_128x64.v $root/tb/models/fakeram_256x128.v"
+# The larger clock gates have the function of ICGx1, so each gets the ICGx1
+# model under its own name.
+: > "$out/icg_sizes.v"
+for gate in $(grep -o 'ICGx[0-9a-zA-Z]*_ASAP7_75t_[A-Z]*' "$netlist" | sort -u | grep -v '^ICGx1_ASAP7_75t_L$'); do
+    printf 'module %s (input wire CLK, input wire ENA, input wire SE, output wire GCLK);\n    ICGx1_ASAP7_75t_L u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n' \
+        "$gate" >> "$out/icg_sizes.v"
+done
+models="$out/cells.v $root/tb/models/icg_model.v $out/icg_sizes.v $root/tb/models/fakeregfile_128x64.v $root/tb/models/fakeram_256x128.v"
 
 # Independent chain trace and model coverage
 timeout 120 python3 - "$netlist" "$out/chains.hex" "$models" $liberty > "$out/trace.log" 2>&1 <<'EOF'
