@@ -524,36 +524,71 @@ Power
 -----
 
 The static drop limit is 2% per rail at SS. For the drop analysis the specification takes
-1.5 mW for each 128x64 bank and 3 mW for the 256x128 mesh RAM.
+1.5 mW for each 128x64 bank and 3 mW for the 256x128 mesh RAM. On the reference workload
+(sign-off's power check, workload ``test=workload,case=ref``, functional mode, SS) the block
+must stay at or below 64 mW, and its standard cells at or below 23.17 mW. Both are goals in
+``signoff/wrp.toml``.
 
-The sign-off's power check on the signed database (fourth full pass, runs/fourth_pass.rst;
-workload ``test=workload,case=ref``, functional mode, SS) splits the block's 85.3 mW as follows:
+Every macro clock pin has its own clock gate inside the macro's wrapper: a bank's ``wclk`` is
+gated by its write enable and its ``rclk`` by its read enable, and the mesh RAM's clock by
+``ce``. Each gate is a ``wrp_clock_gate`` with ``scan_en`` as its test enable, so scan shift
+clocks the macros as before. A macro ignores an edge with its enable low, so the gates change
+no cycle of the block. They only remove the clock energy that the macros' placeholder Liberty
+charges on every edge of a clock pin (1.345 pJ on the rising and on the falling edge), which
+was 45.74 mW of release 1.0's 85.32 mW. Real SRAMs spend most of their clock energy in enabled
+cycles, so this saving rests on the placeholder views and is an estimate.
+
+The enable must now reach the gate's latch before the gate's clock edge, not only the macro's
+pin before the macro's edge. The gate's clock comes about one buffer earlier than the macro's,
+and the ICGx4's setup time at SS is about 64 ps. At SS on the fifth pass's extraction, the
+read enables' worst setup slack is 388.9 ps at the gates against 464.8 ps at the macros' own
+``ren_in`` pins, so the gates cost about 76 ps of a path that has plenty to spare. The write
+enables read 596.3 ps at the gates against 645.1 ps at ``wen_in``, and the mesh RAM's
+``ce`` 539.6 ps against 616.0 ps.
+
+Sign-off's power check splits the block's power as follows (release 1.0: fourth full pass,
+runs/fourth_pass.rst; release 1.1: fifth full pass, runs/fifth_pass.rst):
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - mW
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
    * - macros
-     - 62.15 = 47.15 from the macros' own Liberty (45.74 internal, 0.26 switching, 1.16
-       leakage) + 15.0 stated
+     - 62.15 = 47.15 from the macros' own Liberty + 15.0 stated
+     - 36.81 = 21.81 from the macros' own Liberty + 15.0 stated
    * - clock
      - 4.27
+     - 4.21
    * - sequential
      - 6.42
+     - 6.48
    * - combinational
      - 12.47
+     - 11.77
    * - standard cells in all
      - 23.17 (leakage 0.91)
+     - 22.46 (leakage 0.63)
+   * - block
+     - 85.32
+     - 59.27
 
-The check adds the specification's 1.5 and 3 mW to what the kit's placeholder Liberty of the
-macros gives. That Liberty charges 1.345 pJ for every edge on every macro clock pin, and all 17
-of them (``rclk`` and ``wclk`` of each bank, ``clk`` of the mesh RAM) are driven every
-``core_clk`` cycle, so each bank reads 5.38 mW and the mesh RAM 2.69 mW whatever they do. The
-macro figure is therefore an estimate on placeholder views, not a measurement of the banks'
-activity.
+In release 1.0 every one of the 17 macro clock pins ran every ``core_clk`` cycle, so each bank
+read 5.38 mW and the mesh RAM 2.69 mW from the Liberty whatever they did. In release 1.1 the
+write clocks run in 7.7 to 10.5% of the workload's cycles, the read clocks in 85.2% and the
+mesh RAM's clock in 1.6%. The read enable is shared by the eight banks and is high in 99.2% of
+the frame's cycles, while the window needs a new word from a bank in only 29.1% of them on
+average (runs/read_enable.rst). A per-bank read enable would save about 13 mW more on these
+views. It is not built in release 1.1, because it would depend on the stepper's single-cycle
+loop and add about 110 flip-flops against the standard-cell goal.
 
-The static drop on these views (1.62% on VDD and 1.64% on VSS, worst at the banks) was
-computed with these powers, about 7.0 mW for each bank (5.5 from its Liberty and 1.5 stated)
-and 5.8 mW for the mesh RAM, not with the 1.5 and 3 mW that the specification takes for
-analysis. The block's share of the 2% is therefore an upper bound on these views.
+The timing ECO also moves cells with a wide setup margin at SS one threshold flavour slower
+(SLVT to LVT above 60 ps, LVT to RVT above 100 ps), which cut the standard cells by about 1 mW
+(runs/fifth_pass.rst).
+
+The static drop is computed with each macro's Liberty power plus the stated power, not with
+the specification's 1.5 and 3 mW alone. In release 1.0 that was about 7.0 mW for each bank and
+5.8 mW for the mesh RAM (1.62% on VDD, 1.64% on VSS, worst at the banks). In release 1.1 each bank draws about 4.2 mW
+and the mesh RAM 3.2 mW, and the drop is 0.97% on VDD and 0.98% on VSS, again worst at the
+banks. The block's share of the 2% is therefore an upper bound on these views.
