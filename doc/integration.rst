@@ -8,9 +8,11 @@ instance. This page gives what the SoC needs to place, supply, clock, reset, tim
 Ports and registers are specified in the interface specification, and formats and reset
 behaviour in the specification.
 
-The block is signed off (SIGNOFF PASS of the fourth full pass, runs/fourth_pass.rst). Every
-figure below that was read from a layout comes from the signed database of that pass (the
-timing ECO's) and names it in its source column. The fourth pass's abstract equals the third
+The block is signed off and released as 1.1 (SIGNOFF PASS of the fifth full pass,
+runs/fifth_pass.rst). Release 1.1 gates the clock of every SRAM macro pin and recovers power in
+the timing ECO; its pins, outline, grid and port budgets are those of release 1.0. Every figure
+below names the pass it was read on. Where a table still names the fourth full pass (release
+1.0 and 1.0.1), it was not read again on the fifth. The fourth pass's abstract equals the third
 pass's line for line outside its comments (compared), so the pin map and the M9 straps, first
 read on the third pass, stand for the fourth; the M8 straps were not read again, and the
 floorplan and grid stages that draw them did not change.
@@ -199,10 +201,9 @@ ours covers.
 
 The specification's static drop is 2% per rail, and the drops of the two levels add. We took
 1.0% of it for the block and left 1.0% (6.3 mV at 0.63 V) for the SoC's grid from its bumps to
-our M9 straps. The block no longer fits that share. Its grid keeps five rows of cuts in the
-M5 to M8 stacks, and the block alone drops 1.62% on VDD and 1.64% on VSS (fourth pass), which passes the 2%
-of our own sign-off but leaves the SoC only 0.36% (2.3 mV) on VSS. Until the block's grid is
-changed or the SoC agrees to that smaller share, the split between the levels is open.
+our M9 straps. In release 1.0 the block alone dropped 1.62% on VDD and 1.64% on VSS, which left
+the SoC only 0.36%. With the macro clocks gated, release 1.1 drops 0.97% on VDD and 0.98% on
+VSS, so the block fits its 1.0% again and the SoC keeps 1.0%.
 
 .. list-table::
    :header-rows: 1
@@ -211,14 +212,14 @@ changed or the SoC agrees to that smaller share, the split between the levels is
      - Value
      - Source
    * - static drop of the block, VDD
-     - 1.62% (10.2 mV)
-     - signoff ``ir``, fourth full pass, runs/fourth_pass.rst (estimate, see below)
+     - 0.97% (6.1 mV, at ``gen_bank[6]``)
+     - signoff ``ir``, fifth full pass, runs/fifth_pass.rst (estimate, see below)
    * - static drop of the block, VSS
-     - 1.64% (10.3 mV)
-     - signoff ``ir``, fourth full pass, runs/fourth_pass.rst (estimate)
+     - 0.98% (6.2 mV, at ``gen_bank[4]``)
+     - signoff ``ir``, fifth full pass, runs/fifth_pass.rst (estimate)
    * - power at SS on the reference workload
-     - 85.3 mW, of which 62.15 mW in the macros (split below)
-     - signoff ``power``, fourth full pass, runs/fourth_pass.rst (estimate)
+     - 59.27 mW, of which 36.81 mW in the macros (split below)
+     - signoff ``power``, fifth full pass, runs/fifth_pass.rst (estimate)
 
 The sign-off's power check (workload ``test=workload,case=ref``, functional mode, SS) splits
 the block's power by class:
@@ -227,34 +228,48 @@ the block's power by class:
    :header-rows: 1
 
    * - Class
-     - mW
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
    * - macros
-     - 62.15 = 47.15 from the macros' own Liberty (45.74 internal, 0.26 switching, 1.16
-       leakage) + 15.0 stated
+     - 62.15 = 47.15 from the macros' own Liberty + 15.0 stated
+     - 36.81 = 21.81 from the macros' own Liberty + 15.0 stated
    * - clock
      - 4.27
+     - 4.21
    * - sequential
      - 6.42
+     - 6.48
    * - combinational
      - 12.47
+     - 11.77
    * - standard cells in all
      - 23.17 (leakage 0.91)
+     - 22.46 (leakage 0.63)
+   * - block
+     - 85.32
+     - 59.27
 
 The check adds the specification's 1.5 mW for each bank and 3 mW for the mesh RAM to what the
 kit's placeholder Liberty of the macros gives. That Liberty charges 1.345 pJ for every edge on
-every macro clock pin, and all 17 of them (``rclk`` and ``wclk`` of each bank, ``clk`` of the
-mesh RAM) are driven every ``core_clk`` cycle, so each bank reads 5.38 mW and the mesh RAM
-2.69 mW whatever they do. The static drop above was computed with these powers, about 7.0 mW
-for each bank and 5.8 mW for the mesh RAM, not with the 1.5 and 3 mW that the specification
-takes for analysis. The drop is worst at the banks (``gen_bank[6]`` on VDD, ``gen_bank[4]`` on
-VSS), so the block's share of the 2% is an upper bound on these views.
+a macro clock pin. In release 1.0 all 17 pins ran every ``core_clk`` cycle, so each bank read
+5.38 mW whatever it did. In release 1.1 each pin runs only with its enable (write clocks in
+7.7 to 10.5% of the workload's cycles, read clocks in 85.2%, the mesh RAM's in 1.6%), and a
+bank reads 2.66 to 2.74 mW. Real SRAMs spend most of their clock energy in enabled cycles, so
+these figures rest on the placeholder views. The static drop above was computed with about
+4.2 mW for each bank and 3.2 mW for the mesh RAM, not with the 1.5 and 3 mW that the
+specification takes for analysis, so the block's share of the 2% is an upper bound on these
+views.
 
 Clocks
 ------
 
 ``core_clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other, and each enters on
-the south edge. Inside, each has its own tree, with the SRAMs' clock pins on the register tree
-of ``core_clk``. The SDC sets 30 ps of setup uncertainty on ``core_clk``, 75 ps on ``hclk`` and
+the south edge. Inside, each has its own tree. Since release 1.1 each SRAM clock pin has a
+clock gate of its own beside it, and the gate's clock input hangs on the net that feeds the
+nearest leaf buffer of the ``core_clk`` register tree. At SS on the fifth pass's extraction the
+clock pins that were read (both of ``gen_bank[0]`` and of ``gen_bank[4]``, and the mesh RAM's)
+arrive 420.2 to 454.7 ps after the clock port (latest, with the 5% derate), against a mean of
+375.4 ps at the port registers. The other banks' pins were not read. The SDC sets 30 ps of setup uncertainty on ``core_clk``, 75 ps on ``hclk`` and
 8 ps of hold on both. In scan shift both ports carry the 100 MHz scan clock.
 
 The insertion delay is the arrival at the register clock pins from the clock port. The mean
@@ -608,7 +623,7 @@ cells. These figures rest on it and are estimates:
 * every timing path into or out of a tile-buffer bank or the mesh RAM, at SS and FF, and the
   arcs of the Liberty models that such paths set;
 * the power of the block, since the macros have no characterized power view;
-* the static drop, in which each bank draws about 7.0 mW and the mesh RAM 5.8 mW (the macros'
+* the static drop, in which each bank draws about 4.2 mW and the mesh RAM 3.2 mW (the macros'
   placeholder Liberty plus the specification's 1.5 and 3 mW, see Supply), so the drop is an
   upper bound on these views.
 

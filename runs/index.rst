@@ -149,7 +149,19 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - passes
      - 10,256 (signoff)
      - :doc:`fourth_pass`
+   * - fifth full pass: macro clock gates, ECO with power recovery
+     - 8f10b24 to the final stage, ECO and sign-off at 0325173, from an empty build folder
+     - GDS; ECO; signoff run in both modes: SIGNOFF PASS (record renewed)
+     - +12.3 (signoff, SS, func)
+     - 0
+     - +9.9 (signoff, FF)
+     - 0 after 3 extra iterations; 0 detailed-route markers after eight passes
+     - passes
+     - 10,258 (signoff)
+     - :doc:`fifth_pass`
 
-Two records cover work on the fourth pass's signed database that ran no stage of the flow:
-:doc:`timing_models` (the late and early Liberty models of release 1.0.1) and
-:doc:`layout_pictures` (the pictures without fill).
+Four records cover work on a signed database that ran no stage of the flow:
+:doc:`timing_models` (the late and early Liberty models of release 1.0.1),
+:doc:`layout_pictures` (the pictures without fill), :doc:`hold_buffers` (release 1.0's hold
+buffers by cause) and :doc:`power_by_unit` (power by unit and class). :doc:`read_enable`
+counts the bank reads that the window needs on the bench's runs.

@@ -16,19 +16,52 @@ The picture shows the signed database without fill, its cells coloured by unit
 
 ## Status
 
-The design is **signed off**. Release 1.0.1 (d0327ff, below) hands over the same signed
-database as release 1.0 with corrected views and documents. One `make signoff` in a fresh
-clone of d0327ff beside the checkout, on the build folder of the fourth full pass, rebuilt no
-stage (every stage key matched), ran the project's own checks, the full `signoff run` in both
-modes, the pictures and the views with their read and its self-test, and gave
+The design is **signed off** and released as 1.1 (5105d5a, below). Release 1.1 gates the clock
+of every SRAM macro pin by its enable and recovers power in the timing ECO, at the same
+function, clock and outline: the block's power on the reference workload fell from 85.32 to
+59.27 mW, an estimate on the macros' placeholder views (runs/fifth_pass.rst).
 
-    SIGNOFF PASS wrp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+A fresh clone of 8f10b24 beside the checkout, with an empty build folder, built every stage to
+the ECO (the fifth full pass). A second fresh clone of 0325173 on that build folder reran the
+ECO, which now includes the power recovery, the project's own checks, the full `signoff run`
+in both modes, the pictures and the views, and `signoff run --record` in it gave
 
-That database was built by one `make signoff` from an empty build folder at b6e76f1
-(runs/fourth_pass.rst, the fourth full pass; the stages after placement ran at the commits
-that record names). `signoff/pending` is gone: nothing is open. The figures below come from
-the fourth pass and were read again, unchanged, in the 1.0.1 run. CI (`.ci/run` in a fresh
-clone with an empty HOME) passed on 48904fc in about 14 minutes.
+    SIGNOFF PASS wrp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+`signoff/pending` is empty of rows: nothing is open. The figures below come from that pass
+unless they name release 1.0's fourth pass.
+
+## Releases
+
+| release | commit | database | verdict |
+|---|---|---|---|
+| 1.0 | 5939565 | fourth full pass (runs/fourth_pass.rst) | `signoff run --release`: SIGNOFF PASS, 29 checks, release true |
+| 1.0.1 | d0327ff | the same | `signoff run --release`: SIGNOFF PASS, 29 checks, release true |
+| 1.1 | 5105d5a | fifth full pass (runs/fifth_pass.rst) | RELEASE_11 |
+
+## Release 1.1
+
+Release 1.1 changes the RTL for power, with the reason in 8f10b24's commit: sign-off's power
+check of release 1.0 put 45.74 of its 85.32 mW on the placeholder Liberty's clock energy at the
+17 macro clock pins, which ran every cycle.
+
+* Each bank wrapper gates `wclk` by the bank's write enable and `rclk` by its read enable, and
+  the mesh wrapper gates its clock by `ce`, each through `wrp_clock_gate` with `scan_en` as
+  test enable. A macro ignores an edge with its enable low, so no cycle changes: the locked
+  bench (16 of 16), equivalence, the RTL and gate-level checks, mutants, coverage, the
+  four-state check and the scan shift run all pass. The gates hang on the register tree beside
+  their macros. The enables lose about 76 ps at SS to the gates' setup and earlier clock, of a
+  margin of 389 ps and more (specification, Power).
+* The timing ECO moves cells with a wide setup margin at SS one threshold flavour slower, which
+  took the standard cells from 23.46 to 22.46 mW.
+* The hold buffers fell from 4,445 to 3,221 (3,042 at the tree, 179 at global route), and hold
+  at FF rose from +3.0 to +9.9 ps. The causes of release 1.0's buffers are in
+  runs/hold_buffers.rst; none of its fixes was built.
+* `make signoff` also runs the power split by unit and class (runs/power_by_unit.rst). The
+  per-bank read enable that runs/read_enable.rst counts (about 13 mW more) was not built.
+
+The power figures rest on the placeholder macro views: real SRAMs spend most of their clock
+energy in enabled cycles, so both 85.32 and 59.27 mW are estimates.
 
 ## Release 1.0.1
 
@@ -89,53 +122,58 @@ utilization on the first synthesis (55.0% on the frozen netlist). From now on an
 needs a reason from a report, a review or a failing test, written in its commit. The first full
 pass asked for no RTL change: its misses are physical. The second pass's setup miss through
 `u_frame.frame_eye` did (1eb49fe): eight copies of the eye select register now share its 166
-multiplexers, with no change of function.
+multiplexers, with no change of function. Release 1.1's macro clock gates (8f10b24) did too,
+for power, with no change of function.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| reference frame throughput | at least 0.8 pixels per lane per cycle | 0.9349 | full signoff run, fourth pass |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 16 of 16; lines 100%, branches 98.7%; mutants 30 of 30, control 19 of 20 | full signoff run, fourth pass |
-| gate-level bench, equiv, rtl, crossings, structure | pass | pass (gate level 24 of 24) | full signoff run, fourth pass |
-| placed cells | about 50,000 (ceiling 100,000) | 71,403 synthesized; 76,733 cells in the signed database | targets check, fourth pass |
-| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.494), 55.35% | targets check, fourth pass |
-| SLVT share | at most 35% of cells | 10.5% of the signed cells | targets check, fourth pass |
-| scan | 16 chains through every flop | 16 chains, 9,321 flops, shift simulation passes, fails on broken chains | `make scan-shift scan-shift-selftest`, fourth pass |
-| setup, hold (extracted, 5% OCV) | met at SS and FF, both modes | setup +21.4 ps; hold +3.0 ps | full signoff run, fourth pass |
+| reference frame throughput | at least 0.8 pixels per lane per cycle | 0.9349 | full signoff run, fifth pass |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 16 of 16; lines 100%, branches 98.7%; mutants 30 of 30, control 19 of 20 | full signoff run, fifth pass |
+| gate-level bench, equiv, rtl, crossings, structure | pass | pass (gate level 24 of 24) | full signoff run, fifth pass |
+| placed cells | about 50,000 (ceiling 100,000) | 71,915 synthesized; 76,107 cells in the signed database | targets check, fifth pass |
+| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.494), 55.62% | targets check, fifth pass |
+| SLVT share | at most 35% of cells | 3.2% of the signed cells | targets check, fifth pass |
+| scan | 16 chains through every flop | 16 chains, 9,321 flops, shift simulation passes, fails on broken chains | `make scan-shift scan-shift-selftest`, fifth pass |
+| setup, hold (extracted, 5% OCV) | met at SS and FF, both modes | setup +12.3 ps; hold +9.9 ps | full signoff run, fifth pass |
 | stepper loop | one 1.0 ns cycle | setup +51.5 ps SS, +325.0 TT, +481.0 FF; hold +55.7, +37.6, +26.0 ps | `make loop-corners`, fourth pass |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 40.2 ps; 38.5 ps at SS (0 of 728 port registers over), 27.8 TT, 23.0 FF | full signoff run, fourth pass |
-| routing, DRC, LVS | clean | 0 violations, 0 opens, 0 shorts; DRC passes; LVS (traced) 0 shorts, 0 opens | full signoff run, fourth pass |
-| slew, capacitance | 0.32 ns, Liberty | 0 pins over (worst 0.284 ns at SS) | full signoff run, fourth pass |
-| IR drop | 2% | 1.62% VDD, 1.64% VSS | full signoff run, fourth pass |
-| power | reported | 85.3 mW on placeholder macro views, an estimate (split below) | full signoff run, fourth pass |
-| timing models | safe for setup and hold | 0 probed checks optimistic by more than 1 ps; all within 0.1 ps of the block at SS and FF | `make views-read`, fourth pass database |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 39.8 ps; 42.6 ps at SS (0 of 730 port registers over), 34.5 TT, 29.8 FF | full signoff run, fifth pass |
+| routing, DRC, LVS | clean | 0 violations, 0 opens, 0 shorts; DRC passes; LVS (traced) 0 shorts, 0 opens | full signoff run, fifth pass |
+| slew, capacitance | 0.32 ns, Liberty | 0 pins over (worst 0.308 ns at SS) | full signoff run, fifth pass |
+| IR drop | 2% | 0.97% VDD, 0.98% VSS | full signoff run, fifth pass |
+| power | at most 64 mW on the reference workload (goal) | 59.27 mW on placeholder macro views, an estimate (split below; 85.32 in release 1.0) | full signoff run, fifth pass |
+| standard-cell power | at most 23.17 mW, release 1.0's (goal) | 22.46 mW | full signoff run, fifth pass |
+| timing models | safe for setup and hold | 0 probed checks optimistic by more than 1 ps | `make views-read`, fifth pass database |
 
-The sign-off's power check (workload `test=workload,case=ref`, functional mode, SS, fourth
-pass) splits the 85.3 mW by class:
+The sign-off's power check (workload `test=workload,case=ref`, functional mode, SS) splits the
+power by class:
 
-| class | mW |
-|---|---|
-| macros | 62.15 = 47.15 from the macros' own Liberty (45.74 internal, 0.26 switching, 1.16 leakage) + 15.0 stated |
-| clock | 4.27 |
-| sequential | 6.42 |
-| combinational | 12.47 |
-| standard cells in all | 23.17 (leakage 0.91) |
+| class | release 1.0, fourth pass (mW) | release 1.1, fifth pass (mW) |
+|---|---|---|
+| macros | 62.15 = 47.15 from their own Liberty (45.74 internal) + 15.0 stated | 36.81 = 21.81 from their own Liberty (20.40 internal) + 15.0 stated |
+| clock | 4.27 | 4.21 |
+| sequential | 6.42 | 6.48 |
+| combinational | 12.47 | 11.77 |
+| standard cells in all | 23.17 (leakage 0.91) | 22.46 (leakage 0.63) |
+| block | 85.32 | 59.27 |
 
 The check adds the specification's 1.5 mW a bank and 3 mW for the mesh RAM to what the kit's
-placeholder Liberty gives. That Liberty charges 1.345 pJ for each edge on every macro clock
-pin, and all 17 of them (`rclk` and `wclk` of each bank, `clk` of the mesh RAM) toggle every
-`core_clk` cycle, so each bank reads 5.38 mW and the mesh RAM 2.69 mW whatever they do. The
-static drop (1.62% / 1.64%, worst at the banks) was computed with about 7.0 mW a bank, not the
-1.5 mW that the specification takes for analysis, so the block's share of the 2% is an upper
-bound on these views.
+placeholder Liberty gives. That Liberty charges 1.345 pJ for each edge on a macro clock pin. In
+release 1.0 all 17 pins toggled every `core_clk` cycle, so each bank read 5.38 mW whatever it
+did; in release 1.1 the write clocks run in 7.7 to 10.5% of the workload's cycles, the read
+clocks in 85.2% and the mesh RAM's in 1.6%, and a bank reads 2.66 to 2.74 mW. The static drop
+is computed with these powers plus the stated ones (about 4.2 mW a bank in 1.1, 7.0 in 1.0),
+not the 1.5 mW that the specification takes for analysis, so the block's share of the 2% is an
+upper bound on these views.
 
 The block is flat, so flat timing across a hierarchy does not apply to it. The SDC sets no
 clock-path slew limit, so no own clock-slew script is needed; signoff's clocks check measures
 the 60 ps target. `make signoff` rebuilds every stage from a clean checkout, runs the timing
-ECO (`flow/tcl/eco.tcl`: the cells of every path under +10 ps move to their SLVT flavour, which
-has the same size and pins, so nothing is routed again), then the four-state check, the targets
+ECO (`flow/tcl/eco.tcl`: the cells of every path under +10 ps move to their SLVT flavour, and
+cells with more than 60 ps (SLVT) or 100 ps (LVT) of setup slack one flavour slower; the
+flavours have the same size and pins, so nothing is routed again), then the four-state check, the targets
 check, the scan shift simulation and its self-test, the loop report, the layout pictures, the
-full `signoff run` on the ECO's database and the hand-off views with their read and its self-test. Hold at FF passes with 3.0 ps
-to spare.
+full `signoff run` on the ECO's database, the hand-off views with their read and its self-test,
+and the power split by unit.
 
 ## Hand-off views
 
@@ -212,6 +250,7 @@ missing.
 | `make flow-heat` | cell density and estimated congestion of the south-west corner after global route |
 | `make unit-size` | cells and area by unit from a hierarchical synthesis (doc/spec.rst) |
 | `make views`, `make views-read`, `make views-read-selftest`, `make loop-corners` | hand-off views, their consistency read and its failing self-test, the stepper loop at SS, TT and FF |
+| `make power-by-unit`, `make power-by-unit-selftest` | sign-off's power split by unit and class with clock-gating coverage, and its failing self-test |
 | `make flow-pictures` | the pictures of the signed database without fill (`runs/wrp_units.png`, `runs/wrp_clock.png`) |
 | `make loop-place`, `make loop-final` | the stepper loop's worst paths at the slow and fast corners |
 | `make signoff` | every stage to GDS, the project's own checks, the full sign-off run, then the views |
