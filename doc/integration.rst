@@ -286,47 +286,46 @@ is the one that the port budgets count from. Earliest and latest include the 5% 
      - Source
    * - SS
      - core_clk
-     - 306.9
-     - 368.6
-     - 461.0
-     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
+     - 305.9
+     - 375.4
+     - 467.8
+     - ``make loop-corners``, fifth full pass, runs/fifth_pass.rst
    * - SS
      - hclk
-     - 215.3
-     - 247.6
-     - 282.4
-     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
+     - 198.6
+     - 258.7
+     - 299.5
+     - ``make loop-corners``, fifth full pass, runs/fifth_pass.rst
    * - TT
      - core_clk
-     - 225.6
-     - 268.7
-     - 337.3
-     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
+     - 224.1
+     - 273.0
+     - 336.3
+     - ``make loop-corners``, fifth full pass, runs/fifth_pass.rst
    * - TT
      - hclk
-     - 156.3
-     - 179.9
-     - 207.0
-     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
+     - 143.2
+     - 188.0
+     - 218.3
+     - ``make loop-corners``, fifth full pass, runs/fifth_pass.rst
    * - FF
      - core_clk
-     - 180.0
-     - 212.7
-     - 267.9
-     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
+     - 175.7
+     - 216.5
+     - 266.4
+     - ``make loop-corners``, fifth full pass, runs/fifth_pass.rst
    * - FF
      - hclk
-     - 122.5
-     - 140.9
-     - 164.0
-     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
+     - 111.5
+     - 147.3
+     - 171.3
+     - ``make loop-corners``, fifth full pass, runs/fifth_pass.rst
 
-The latest ``core_clk`` register in sign-off's timing is ``u_sched.queue0_tile[223]`` at every
-corner (431.8 ps at SS, midway between early and late). Sign-off's port skew of ``core_clk`` is
-38.5 ps at SS against the limit of 50 ps, 27.8 ps at TT and 23.0 ps at FF, with none of the 728
-port registers over; that of ``hclk`` is 16.1 ps at SS against its limit of 125 ps. The
-clock-tree stage keeps port registers near the mean (``flow/tcl/port_skew.tcl``), so a change of
-the SoC's budgets does not move them.
+On the fifth pass, sign-off's port skew of ``core_clk`` is 42.6 ps at SS against the limit of
+50 ps, 34.5 ps at TT and 29.8 ps at FF, with none of the 730 port registers over; that of
+``hclk`` is 45.1 ps at SS against its limit of 125 ps. The clock-tree stage keeps port registers
+near the mean (``flow/tcl/port_skew.tcl``), so a change of the SoC's budgets does not move
+them.
 
 The Liberty models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 on each clock pin, and their arcs count from the clock pin. OpenSTA applies that delay only on
@@ -375,7 +374,7 @@ Port budgets and timing at the boundary
 
 The SDC gives each interface an input and output delay that counts from the mean clock arrival
 at our registers. The SoC must therefore clock its partner registers at that mean arrival (for
-``core_clk`` 369 ps after the clock port at SS, above). Inputs are driven by
+``core_clk`` 375 ps after the clock port at SS on the fifth pass, above). Inputs are driven by
 ``BUFx2_ASAP7_75t_L`` and outputs load 5 fF.
 
 .. list-table::
@@ -529,23 +528,25 @@ because the chain carries no loop traffic.
      - Worst setup path
      - Source
    * - SS
-     - 51.5
-     - 55.7
-     - ``u_stepper.cur_served[1]`` to the enable of ``u_stepper.u_coord_gate``, 11 stages
-     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
+     - 27.4
+     - 96.1
+     - ``u_stepper.cur_negative`` to the enable of ``u_stepper.u_coord_gate``, 10 stages
+     - ``make loop-corners``, fifth full pass, runs/fifth_pass.rst
    * - TT
-     - 325.0
-     - 37.6
+     - 304.8
+     - 65.7
      - the same
-     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
+     - ``make loop-corners``, fifth full pass, runs/fifth_pass.rst
    * - FF
-     - 481.0
-     - 26.0
+     - 465.3
+     - 46.5
      - the same
-     - ``make loop-corners``, fourth full pass, runs/fourth_pass.rst
+     - ``make loop-corners``, fifth full pass, runs/fifth_pass.rst
 
-The worst hold path at every corner runs from ``u_stepper.cur_fits[7]`` to the D pin of
-``u_stepper.cur_served[3]`` through three cells.
+The worst hold path at every corner runs from ``u_stepper.cur_fits[3]`` to the D pin of
+``u_stepper.cur_served[3]`` through three cells. In release 1.0 (fourth pass) the loop had
++51.5 ps of setup at SS. Why the fifth pass's loop has less was not traced. The power
+recovery cannot have slowed it, since it moves no cell with less than 60 ps of setup slack.
 
 Scan
 ----

@@ -5,8 +5,15 @@ Sign-off's power check gives the block's power by class only (Passionflower-WRP
 specification, Power). We split the same figures by unit to see where the standard cells'
 23.17 mW goes and what the clock gates cover. ``flow/power_by_unit.py`` does this on a build
 folder's sign-off run, and ``make power-by-unit`` (``flow/power.mk``) writes its tables into
-``build/power/by_unit.rst``. This record holds the tables of release 1.0 and leaves a column
-for release 1.1.
+``build/power/by_unit.rst``. This record holds the tables of release 1.0 (fourth full pass)
+and the figures of release 1.1 (fifth full pass, ``make signoff`` in the clone of 0325173).
+
+In release 1.1 the standard cells take 22.46 mW. The lanes fell from 8.55 to 8.14 mW and the
+scheduler from 3.23 to 3.10, mostly in combinational power after the ECO's power recovery, and
+the 17 buffers in front of the macro pins gave way to the 17 macro clock gates (banks 0.21 to
+0.11 mW). The flops behind a gate are the same 8,153. All 17 macro clock pins are now gated,
+with a mean enable duty of 0.446 (read gates 0.852, write gates 0.077 to 0.105, the mesh RAM's
+gate 0.016).
 
 Method
 ------
@@ -76,22 +83,22 @@ Block
      - Release 1.1
    * - Block power, with 15.0 mW stated for the macros (mW)
      - 85.32
-     - not yet run
+     - 59.27
    * - Macros from their Liberty (mW)
      - 47.15
-     - not yet run
+     - 21.81
    * - Standard cells (mW)
      - 23.17
-     - not yet run
+     - 22.46
    * - Clock, sequential, combinational (mW)
      - 4.27, 6.42, 12.47
-     - not yet run
+     - 4.21, 6.48, 11.77
    * - Flops behind a clock gate
      - 8,153 of 9,321 (87.5%)
-     - not yet run
+     - 8,153 of 9,321 (87.5%)
    * - Macro clock pins behind a clock gate
      - 0 of 17
-     - not yet run
+     - 17 of 17 (mean enable duty 0.446)
 
 Units
 -----
@@ -119,7 +126,7 @@ each other.
      - 6.472
      - 8.549
      - 36.9%
-     - not yet run
+     - 8.139
    * - stepper
      - 12,687
      - 0.868
@@ -127,7 +134,7 @@ each other.
      - 1.667
      - 4.013
      - 17.3%
-     - not yet run
+     - 3.957
    * - window
      - 7,960
      - 0.618
@@ -135,7 +142,7 @@ each other.
      - 2.051
      - 3.925
      - 16.9%
-     - not yet run
+     - 3.994
    * - scheduler
      - 17,107
      - 1.013
@@ -143,7 +150,7 @@ each other.
      - 0.977
      - 3.232
      - 13.9%
-     - not yet run
+     - 3.099
    * - packer
      - 5,971
      - 0.388
@@ -151,7 +158,7 @@ each other.
      - 0.360
      - 1.452
      - 6.3%
-     - not yet run
+     - 1.377
    * - fill
      - 6,574
      - 0.171
@@ -159,7 +166,7 @@ each other.
      - 0.907
      - 1.312
      - 5.7%
-     - not yet run
+     - 1.310
    * - AHB, configuration and frame control
      - 4,352
      - 0.121
@@ -167,7 +174,7 @@ each other.
      - 0.036
      - 0.262
      - 1.1%
-     - not yet run
+     - 0.241
    * - top level and repair buffers
      - 153
      - 0.209
@@ -175,7 +182,7 @@ each other.
      - 0.005
      - 0.214
      - 0.9%
-     - not yet run
+     - 0.235
    * - banks (tie cells and clock buffers)
      - 560
      - 0.212
@@ -183,7 +190,7 @@ each other.
      - 0.000
      - 0.212
      - 0.9%
-     - not yet run
+     - 0.105
    * - total
      - 76,733
      - 4.272
@@ -191,7 +198,7 @@ each other.
      - 12.475
      - 23.170
      - 100.0%
-     - not yet run
+     - 22.457
 
 The lanes split into 2.145, 2.054, 2.126 and 2.199 mW for lanes 0 to 3. The 93,931 fill, decap
 and tap cells add nothing, and the nine macros take 47.152 mW from their Liberty.
@@ -242,56 +249,56 @@ high for 0.1% of it on average.
      - 98.5%
      - 12
      - 0.803
-     - not yet run
+     - 98.5%
    * - stepper
      - 1,618
      - 1,595
      - 98.6%
      - 11
      - 0.525
-     - not yet run
+     - 98.6%
    * - window
      - 611
      - 528
      - 86.4%
      - 4
      - 0.803
-     - not yet run
+     - 86.4%
    * - scheduler
      - 2,293
      - 1,411
      - 61.5%
      - 6
      - 0.100
-     - not yet run
+     - 61.5%
    * - packer
      - 1,668
      - 1,632
      - 97.8%
      - 16
      - 0.121
-     - not yet run
+     - 97.8%
    * - fill
      - 648
      - 599
      - 92.4%
      - 18
      - 0.123
-     - not yet run
+     - 92.4%
    * - AHB, configuration and frame control
      - 1,679
      - 1,596
      - 95.1%
      - 34
      - 0.001
-     - not yet run
+     - 95.1%
    * - total
      - 9,321
      - 8,153
      - 87.5%
      - 101
      - 0.283
-     - not yet run
+     - 87.5%
 
 Each lane has three gates over 198 of its 201 flops. The stepper's coordinate, current and next
 registers (839 flops) have enables high 80.3% of the run, and its other eight gates 0.6 to 84.8%.

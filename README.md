@@ -135,7 +135,7 @@ for power, with no change of function.
 | SLVT share | at most 35% of cells | 3.2% of the signed cells | targets check, fifth pass |
 | scan | 16 chains through every flop | 16 chains, 9,321 flops, shift simulation passes, fails on broken chains | `make scan-shift scan-shift-selftest`, fifth pass |
 | setup, hold (extracted, 5% OCV) | met at SS and FF, both modes | setup +12.3 ps; hold +9.9 ps | full signoff run, fifth pass |
-| stepper loop | one 1.0 ns cycle | setup +51.5 ps SS, +325.0 TT, +481.0 FF; hold +55.7, +37.6, +26.0 ps | `make loop-corners`, fourth pass |
+| stepper loop | one 1.0 ns cycle | setup +27.4 ps SS, +304.8 TT, +465.3 FF; hold +96.1, +65.7, +46.5 ps | `make loop-corners`, fifth pass |
 | clock-pin slew, port skew | 60 ps at TT, 50 ps | 39.8 ps; 42.6 ps at SS (0 of 730 port registers over), 34.5 TT, 29.8 FF | full signoff run, fifth pass |
 | routing, DRC, LVS | clean | 0 violations, 0 opens, 0 shorts; DRC passes; LVS (traced) 0 shorts, 0 opens | full signoff run, fifth pass |
 | slew, capacitance | 0.32 ns, Liberty | 0 pins over (worst 0.308 ns at SS) | full signoff run, fifth pass |
