@@ -210,6 +210,18 @@ Each bank now takes 2.66 to 2.74 mW from its Liberty (5.38 before) and the mesh 
 (0.97 to 0.63 mW), with 9,206 cells moved. The split
 by unit is in runs/power_by_unit.rst.
 
+Release run
+-----------
+
+``signoff run --release`` in a fresh clone of 5105d5a (which holds the renewed
+``runs/signoff.csv``) on the same build folder:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wrp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 

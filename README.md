@@ -28,8 +28,11 @@ in both modes, the pictures and the views, and `signoff run --record` in it gave
 
     SIGNOFF PASS wrp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-`signoff/pending` is empty of rows: nothing is open. The figures below come from that pass
-unless they name release 1.0's fourth pass.
+`signoff/pending` is gone: nothing is open. `signoff run --release` in a fresh clone of
+5105d5a on the same database then gave SIGNOFF PASS with 29 checks, the goals and the record
+among them, and release true. The figures below come from that pass unless they name release
+1.0's fourth pass. CI (`.ci/run` in a fresh clone with an empty HOME) passed on de1888a in
+about 17 minutes.
 
 ## Releases
 
@@ -37,7 +40,7 @@ unless they name release 1.0's fourth pass.
 |---|---|---|---|
 | 1.0 | 5939565 | fourth full pass (runs/fourth_pass.rst) | `signoff run --release`: SIGNOFF PASS, 29 checks, release true |
 | 1.0.1 | d0327ff | the same | `signoff run --release`: SIGNOFF PASS, 29 checks, release true |
-| 1.1 | 5105d5a | fifth full pass (runs/fifth_pass.rst) | RELEASE_11 |
+| 1.1 | 5105d5a | fifth full pass (runs/fifth_pass.rst) | `signoff run --release`: SIGNOFF PASS, 29 checks (goals and record among them), release true |
 
 ## Release 1.1
 
