@@ -14,8 +14,9 @@ FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/wrp/base
 
 # The timing ECO works on a copy of the final database, as its own flow variant,
 # and its database is the one that the checks, the views and sign-off read.
-# It swaps the Vt flavour of cells on the last setup misses and routes nothing
-# (flow/tcl/eco.tcl).
+# It swaps the Vt flavour of cells on the last setup misses and on late port
+# registers' clock paths, and moves a register clock pin over the slew limit to
+# a nearby leaf net, routing those nets again (flow/tcl/eco.tcl, eco_clock.tcl).
 FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/wrp/eco
 FLOW_SIGNED      := $(FLOW_ECO_RESULTS)/6_final.odb
 FLOW_SIGNED_DONE := $(FLOW_STAMPS)/eco.done
@@ -48,7 +49,8 @@ FLOW_INPUTS_cts       := flow/stages/cts.mk flow/tcl/cts_pre.tcl flow/tcl/cts_po
 	flow/tcl/scan_reorder.tcl flow/tcl/repair.tcl
 FLOW_INPUTS_route     := flow/stages/route.mk flow/tcl/grt_pre.tcl
 FLOW_INPUTS_final     := flow/stages/final.mk flow/tcl/final_rc.tcl
-FLOW_INPUTS_eco       := flow/tcl/eco.tcl
+FLOW_INPUTS_eco       := flow/tcl/eco.tcl flow/tcl/eco_clock.tcl flow/tcl/setup.tcl flow/tcl/port_skew.tcl \
+	flow/tcl/grt_pre.tcl
 
 FLOW_SETTINGS_synth := $(FLOW_DONT_USE_SYNTH) $(FLOW_RTL)
 FLOW_SETTINGS_rest  := $(FLOW_DONT_USE_KIT)
@@ -56,7 +58,8 @@ FLOW_SETTINGS_rest  := $(FLOW_DONT_USE_KIT)
 # ECO margins in ps: every setup endpoint is brought to +10 ps in the flow's
 # reading, and no swap may take hold under +5 ps (or under its value before).
 FLOW_SETTINGS_eco   := WRP_ECO_SETUP_MARGIN=10 WRP_ECO_HOLD_MARGIN=5 WRP_ECO_RECOVERY_MARGINS=SL:60,L:100 \
-	WRP_ECO_LOOP_MARGIN=50 WRP_ECO_RECOVERY_SLEW=120 WRP_ECO_HOLD_TARGET=10
+	WRP_ECO_LOOP_MARGIN=50 WRP_ECO_RECOVERY_SLEW=120 WRP_ECO_HOLD_TARGET=10 \
+	WRP_ECO_CLOCK_SLEW=65 WRP_ECO_PORT_LATE=40
 
 # A key file is rewritten only when its content changes, so make's date test
 # on it follows content. $(1) stage, $(2) stage before, $(3) settings

@@ -6,10 +6,12 @@
 # pairs, none differs), so the routing stays as it is and only the GDS is
 # written again.
 #
-# Why not a routed ECO: on the third pass the ECO's detailed route (new
-# buffers and resized cells) stopped twice with DRT-1231 on untouched scan
-# pins beside the changed cells, once with 70 nets and once with 7,834 nets
-# routed again.
+# Why no new or resized cells: on the third pass the ECO's detailed route
+# (new buffers and resized cells) stopped twice with DRT-1231 on untouched
+# scan pins beside the changed cells, once with 70 nets and once with 7,834
+# nets routed again. The clock step (eco_clock.tcl) changes connections
+# only: a register clock pin over the slew limit moves to a nearby leaf net,
+# and those nets alone lose their wires and are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -62,6 +64,9 @@ proc wrp_eco_faster {master dont_use} {
     }
     return $found
 }
+
+# Clock pin slew and port registers' clock arrival (eco_clock.tcl)
+source $::env(WRP_TCL)/eco_clock.tcl
 
 # Stepper loop
 # The loop's start registers, and every cell between them and the data and
