@@ -15,8 +15,7 @@ FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/wrp/base
 # The timing ECO works on a copy of the final database, as its own flow variant,
 # and its database is the one that the checks, the views and sign-off read.
 # It swaps the Vt flavour of cells on the last setup misses and on late port
-# registers' clock paths, and moves a register clock pin over the slew limit to
-# a nearby leaf net, routing those nets again (flow/tcl/eco.tcl, eco_clock.tcl).
+# registers' clock paths, and routes nothing (flow/tcl/eco.tcl, eco_clock.tcl).
 FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/wrp/eco
 FLOW_SIGNED      := $(FLOW_ECO_RESULTS)/6_final.odb
 FLOW_SIGNED_DONE := $(FLOW_STAMPS)/eco.done
@@ -49,8 +48,7 @@ FLOW_INPUTS_cts       := flow/stages/cts.mk flow/tcl/cts_pre.tcl flow/tcl/cts_po
 	flow/tcl/scan_reorder.tcl flow/tcl/repair.tcl
 FLOW_INPUTS_route     := flow/stages/route.mk flow/tcl/grt_pre.tcl
 FLOW_INPUTS_final     := flow/stages/final.mk flow/tcl/final_rc.tcl
-FLOW_INPUTS_eco       := flow/tcl/eco.tcl flow/tcl/eco_clock.tcl flow/tcl/setup.tcl flow/tcl/port_skew.tcl \
-	flow/tcl/grt_pre.tcl
+FLOW_INPUTS_eco       := flow/tcl/eco.tcl flow/tcl/eco_clock.tcl flow/tcl/setup.tcl flow/tcl/port_skew.tcl
 
 FLOW_SETTINGS_synth := $(FLOW_DONT_USE_SYNTH) $(FLOW_RTL)
 FLOW_SETTINGS_rest  := $(FLOW_DONT_USE_KIT)

@@ -165,6 +165,86 @@ foreach entry $::wrp_macro_clock_pins {
 }
 utl::info FLW 942 "$count macro clock gates hung on the register tree beside their pins"
 
+# Registers on inner nets of the tree
+# A register whose clock net also feeds clock buffers or gates sits on an
+# inner net, which can run long once the macro gates hang on it. In the sixth
+# pass u_sched.iss_yr[2] shared a level-4 net with four leaf buffers and three
+# macro gates up to 88 um from its driver: 80.0 ps of clock slew at TT after
+# routing (limit 60). Each such register moves to the nearest net of the same
+# tree (the same net above its buffers, so behind the same clock gates) that
+# clocks only registers, at most 15 of them.
+proc wrp_leaf_only {net} {
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} {
+            continue
+        }
+        if {![string match SDF* [[$inst getMaster] getName]] || [wrp_spare $inst]} {
+            return 0
+        }
+        incr registers
+    }
+    return $registers
+}
+
+set leaf_nets {}
+set inner {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [wrp_spare $inst]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [wrp_clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set registers [wrp_leaf_only $net]
+    if {$registers} {
+        if {$registers <= 15} {
+            dict set leaf_nets [$net getName] [list $net [wrp_tree_root [$driver getInst]]]
+        }
+    } else {
+        lappend inner [list $clock_pin [wrp_tree_root [$driver getInst]]]
+    }
+}
+set moved 0
+foreach entry $inner {
+    lassign $entry clock_pin root
+    set best ""
+    dict for {name leaf} $leaf_nets {
+        lassign $leaf net leaf_root
+        if {$leaf_root ne $root} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+                continue
+            }
+            set distance [wrp_distance $clock_pin $iterm]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    set name "[[$clock_pin getInst] getName]/CLK"
+    if {$best eq ""} {
+        utl::warn FLW 935 "$name stays on the inner clock net [[$clock_pin getNet] getName]: no leaf of its tree"
+        continue
+    }
+    utl::info FLW 936 [format "%s: from the inner clock net %s to %s, %.1f um from its nearest register" \
+        $name [[$clock_pin getNet] getName] [$best getName] $best_distance]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+}
+utl::info FLW 937 "[llength $inner] registers on inner clock nets, $moved moved to a leaf of their tree"
+
 # Constraints with the built tree
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -9,9 +9,7 @@
 # Why no new or resized cells: on the third pass the ECO's detailed route
 # (new buffers and resized cells) stopped twice with DRT-1231 on untouched
 # scan pins beside the changed cells, once with 70 nets and once with 7,834
-# nets routed again. The clock step (eco_clock.tcl) changes connections
-# only: a register clock pin over the slew limit moves to a nearby leaf net,
-# and those nets alone lose their wires and are routed again.
+# nets routed again. The clock step (eco_clock.tcl) swaps flavours only.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc

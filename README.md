@@ -288,7 +288,7 @@ missing.
 | `bash .ci/run` | the CI test command: `make -j 8 ci` without ORFS's stage reports (runs/ci_time.rst) |
 | `make ci` | model checks, case freshness, lint, four-state reset check and its failing self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check and its failing self-test, `signoff run --early` on the placed database |
 | `make model` | the throughput estimate and the test cases |
-| `make synth floorplan place cts route final eco` | the flow stage by stage, each rerun when its inputs' content changes; `eco` is the timing ECO on the routed database (Vt swaps, and clock pins over the slew limit moved to a nearby leaf and routed again), the last stage of `make signoff` |
+| `make synth floorplan place cts route final eco` | the flow stage by stage, each rerun when its inputs' content changes; `eco` is the timing ECO on the routed database (Vt swaps on setup paths and on late port registers' clock paths), the last stage of `make signoff` |
 | `make flow-heat` | cell density and estimated congestion of the south-west corner after global route |
 | `make unit-size` | cells and area by unit from a hierarchical synthesis (doc/spec.rst) |
 | `make views`, `make views-read`, `make views-read-selftest`, `make loop-corners` | hand-off views, their consistency read and its failing self-test, the stepper loop at SS, TT and FF |
