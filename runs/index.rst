@@ -169,6 +169,16 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - passes
      - 10,452 (signoff)
      - :doc:`sixth_pass`
+   * - seventh full pass: first release run of 1.2, ECO clock step with a routed pin move
+     - 38e6a43, one make signoff from an empty build folder
+     - GDS; ECO; signoff run in both modes: SIGNOFF FAIL (routing, drc, lvs: the ECO's detailed route dropped the patch shapes)
+     - +13.6 (signoff, SS, func)
+     - 0
+     - +5.9 (signoff, FF)
+     - 0 after extra iterations; 0 markers after the route stage and after the ECO's route (the router's own count)
+     - fails (sign-off: 19,838 M2 minimum-area markers among others)
+     - 10,452 (signoff)
+     - :doc:`seventh_pass`
 
 Four records cover work on a signed database that ran no stage of the flow:
 :doc:`timing_models` (the late and early Liberty models of release 1.0.1),

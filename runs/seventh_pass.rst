@@ -1,0 +1,98 @@
+Seventh full pass: first release run of 1.2
+============================================
+
+A fresh clone of main beside the checkout (``/work/wrp-rel12``) at 38e6a43, with an empty
+build folder (``/var/cache/wrp-rel12-build``, linked as ``build``), ran ``make signoff`` once,
+from 19:59 to about 22:30 (stage stamps: synthesis 20:01, floorplan 20:04, placement 20:15,
+clock tree 20:21, route 21:20, final 21:24, ECO 22:09). It was meant as release 1.2's release
+run. Its verdict is **SIGNOFF FAIL**, so 1.2 is not released.
+
+What changed since the sixth pass
+---------------------------------
+
+Only the timing ECO (38e6a43). A clock step (``flow/tcl/eco_clock.tcl``) ran ahead of the
+data-path swaps:
+
+* a register clock pin over 65 ps of slew at the slow corner moved to the nearest leaf net of
+  its tree, and the two nets were routed again with ``global_route -start_incremental`` /
+  ``-end_incremental`` and ``detailed_route`` on the whole routed design, then extracted again;
+* while a port register arrived more than 40 ps after its clock's mean at the slow corner, the
+  buffers on its clock path went to SLVT one at a time.
+
+Every stage before the ECO reproduced the sixth pass: the clock tree stage read the same port
+register spread (-35.9 to +61.6 ps off the mean at SS) and the detailed route the same markers
+after each pass (27,008, 3,697, 2,610, 69, 9, 6, 6, 0; 48.2 min, 28.8 GB peak).
+
+The ECO's log:
+
+.. code-block:: text
+
+   [INFO FLW-0986] u_sched.iss_yr\[2\]$_SDFFE_PP0P_/CLK: 94.1 ps of clock slew at the slow corner on clknet_4_7__leaf_core_clk_regs; to clknet_leaf_37_core_clk_regs, whose nearest register is 16.1 um away
+   [INFO FLW-0987] 1 clock pins moved, 2 nets routed again
+   [INFO FLW-0988] u_sched.iss_yr\[2\]$_SDFFE_PP0P_/CLK: 31.4 ps of clock slew at the slow corner after routing
+   [INFO FLW-0991] port registers: latest +53.7 ps off the mean at the slow corner before, +34.4 after (u_frame.sb_frame_done$_SDFF_PN0_/CLK), earliest -38.6 (u_fill.bank_wen\[0\]$_SDFF_PN0_/CLK); 10 clock buffers to SLVT
+   [INFO FLW-0967] after the ECO: 7 cells to SLVT, worst setup +13.6 ps, worst hold +5.9 ps
+
+The ECO's detailed route took 28.7 min (31.8 GB peak) and read 832, 776, 776, 11, 4, 4 and 0
+markers after its passes.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 412 s
+   PASS  goals, record, slack, equiv, gatesim (24 of 24), bench, coverage, crossings, power, ir, grid
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS: on M2 at 156.756 45.783 um, ...
+   FAIL  drc          2 of 7 items passed
+           fail rule/V1.M2.EN.2: 14327 of 'enclosure of V1 by M2 on one side : 5nm' ...
+           fail rule/M3.S.6: 1311, rule/M2.S.6: 217, rule/V1.S.3: 8, gds/wires: 8
+   FAIL  routing      5 of 18 items passed
+           fail rules/Min_Area/M2: 19838 ..., Min_Area/M3: 1527, Min_Area/M4: 1440, Min_Area/M5: 770,
+                Corner_Spacing/M3: 5914, Corner_Spacing/M4: 1121, Corner_Spacing/M2: 783, and 6 more rules
+   SIGNOFF FAIL wrp (not signed off): 26 passed; failed: routing, drc, lvs
+
+The two clock items of the sixth pass are met: core_clk's port skew is 38.6, 30.7 and 26.8 ps
+at SS, TT and FF (limit 50; the earliest register, ``u_fill.bank_wen[0]``, now sets it at SS
+and TT), and the worst register clock pin reads 44.9 ps at TT (``u_stepper.step0_u[1]``,
+limit 60). Setup +13.6 ps, hold +5.9 ps, power 59.247 mW, standard cells 22.426 mW.
+
+The routing was broken by the ECO's own detailed route. ``detailed_route`` on the loaded,
+routed design wrote every net back, not only the two that had changed, and kept 589 of the
+129,690 patch shapes that the route stage had added (``RECT`` entries of the nets in
+``6_final.def``: 129,690 in the final stage's, 589 in the ECO's). The patches are the
+minimum-area and via-enclosure fills, hence the M2 minimum-area and V1 enclosure markers
+all over the die. The 8 missing GDS shapes are M2 path ends 3 nm long with no extension
+(``VIA23 ( 152760 * ) ( 152757 * 0 )``), which the GDS merge's DEF reader joined into their
+neighbours ("Joining path (or parts of it) because of short-edged begin or end segments", 8
+times in ``6_1_merge.log``).
+
+What follows
+------------
+
+The ECO routes nothing again (e5fd276). Its clock step keeps the flavour swaps, which the
+run above showed to bring the port registers within 40 ps of the mean in the flow's reading
+(38.6 ps at SS in sign-off's), and only reports the worst register clock pin. The clock-pin
+slew is handled where it arises, at the clock tree stage: a register whose clock net also
+feeds clock buffers or gates (an inner net of the tree, which the macro gates can stretch)
+moves to the nearest leaf net of its own tree. ``make cts`` with that rule in the sixth pass's
+clone moved three registers:
+
+.. code-block:: text
+
+   [INFO FLW-0936] u_fill.bank_wen\[5\]$_SDFF_PN0_/CLK: from the inner clock net clknet_4_12__leaf_core_clk_regs to clknet_leaf_90_core_clk_regs, 9.9 um from its nearest register
+   [INFO FLW-0936] u_sched.iss_yr\[2\]$_SDFFE_PP0P_/CLK: from the inner clock net clknet_4_7__leaf_core_clk_regs to clknet_leaf_39_core_clk_regs, 14.2 um from its nearest register
+   [INFO FLW-0936] u_sched.queue1_tile\[232\]$_DFF_P_/CLK: from the inner clock net clknet_2_2_0_u_sched.queue1_gclk to clknet_leaf_7_u_sched.queue1_gclk, 1.2 um from its nearest register
+   [INFO FLW-0937] 3 registers on inner clock nets, 3 moved to a leaf of their tree
+   [INFO FLW-0954] core_clk port registers at the slow corner after the stage: -32.3 to +61.6 ps off the mean (728 registers)
+
+The port balancing after it gave ``u_sched.iss_yr[2]`` (+27.2 ps late on its new leaf) a buffer
+of its own. On that stage's placement estimate at TT, ``u_sched.iss_yr[2]`` reads 10.2 ps of
+clock slew and the worst register clock pin 34.1 ps (``u_stepper.step0_v[1]``, which read 44.9
+ps routed). Routing, the final stage and the ECO were not yet run on it when this was written.
+
+The metal-only ECO of release 1.2.1 (branch ``release-1.2.1``) routes its changed nets with
+the same ``detailed_route`` on the whole design, so it meets the same loss of patches. Its
+trial ran only sign-off's frozen, equiv, crossings and slack checks, none of which reads the
+patches; it must route the changed nets without rewriting the others before it can pass.

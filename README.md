@@ -22,19 +22,25 @@ function, clock and outline: the block's power on the reference workload fell fr
 59.27 mW, an estimate on the macros' placeholder views (runs/fifth_pass.rst). The figures of
 the target table below come from its fifth full pass unless they name another.
 
-Release 1.2, which adds 50 groups of spare cells to the base layers, is built (the sixth full
-pass, runs/sixth_pass.rst) but **not signed off**. Its `signoff run` passes every check but
-`clocks`, on two items:
+Release 1.2, which adds 50 groups of spare cells to the base layers, is **not signed off**.
+The sixth full pass (runs/sixth_pass.rst) failed only `clocks` (core_clk port skew 53.6 ps of
+50 at SS; one register clock pin at 80.0 ps of 60 at TT). The seventh, a release run of 38e6a43
+from a fresh clone and an empty build folder (runs/seventh_pass.rst), met both clock items
+(port skew 38.6 ps at SS, worst clock pin 44.9 ps at TT) but failed `routing`, `drc` and `lvs`:
+its ECO had routed one moved clock pin with `detailed_route` on the whole routed design, which
+rewrote every net and kept 589 of the 129,690 patch shapes. As of e5fd276 the ECO routes
+nothing again and keeps only its flavour swaps on late port registers' clock paths, and the
+clock tree stage moves registers off inner clock nets (three on this design). That commit has
+had its clock tree stage run on the sixth pass's placement only; routing, the ECO and
+sign-off on it are the next run, from a fresh clone. `signoff/pending` holds nothing.
 
-    fail port_skew/func/SS/core_clk: 0.053633 ns (at most 0.05), u_stepper.next_fx[8]$_SDFF_PP0_/CLK at 0.4152, mean 0.3616; 4 of 726 port registers over
-    fail slew/func/TT: 79.981 ps (at most 60), u_sched.iss_yr[2]$_SDFFE_PP0P_/CLK; 1 of 9321 pins over
-
-Both come from the sixth pass's clock tree, which the timing ECO cannot change (see Release
-1.2). Nothing is released after 1.1, and `signoff/pending` holds nothing, since neither item
-has had a fix tried on a run. Release 1.2.1 (a new status bit built from the spare cells by a
-metal-only ECO) needs release 1.2's signed database and is not built. Its specification,
-testbench, own mutants, RTL change and metal ECO flow (change list, `make metal`, the frozen
-check and its failing self-test) stand on the branch `release-1.2.1`, not on main.
+Release 1.2.1 (a new status bit built from the spare cells by a metal-only ECO) needs release
+1.2's signed database and is not built. Its specification, testbench, own mutants, RTL change
+and metal ECO flow (change list, `make metal`, the frozen check and its failing self-test)
+stand on the branch `release-1.2.1`, not on main. Its metal ECO routes with the same
+`detailed_route` on the whole design, so it must first be changed to route the touched nets
+without rewriting the others: its trial passed frozen, equiv, crossings and slack, which do not
+read the patches, and ran no `routing`, `drc` or `lvs`.
 
 ## Releases
 
@@ -44,6 +50,7 @@ check and its failing self-test) stand on the branch `release-1.2.1`, not on mai
 | 1.0.1 | d0327ff | the same | `signoff run --release`: SIGNOFF PASS, 29 checks, release true |
 | 1.1 | 5105d5a | fifth full pass (runs/fifth_pass.rst) | `signoff run --release`: SIGNOFF PASS, 29 checks (goals and record among them), release true |
 | 1.2 | not released | sixth full pass (runs/sixth_pass.rst) | `signoff run`: SIGNOFF FAIL, `clocks` (port skew 53.6 ps of 50 at SS, one clock pin at 80.0 ps of 60 at TT) |
+| 1.2 | not released | seventh full pass at 38e6a43 (runs/seventh_pass.rst) | `signoff run`: SIGNOFF FAIL, `routing`, `drc`, `lvs` (the ECO's detailed route dropped the patch shapes); `clocks` passed |
 
 ## Release 1.2 (not released)
 
@@ -73,13 +80,19 @@ via masks, at the same function, clock and outline. `tb/` is equal to release 1.
 The sixth pass's `signoff run` (SIGNOFF FAIL, 28 passed) fails only the two clock items above. The port
 registers of `u_stepper`'s gated `next_clk` branch arrive up to 53.6 ps after the mean at SS,
 and one register of `u_sched` sits at the far end of a level-4 clock net with 24 fF of wire
-(80.0 ps of slew at TT, 77.0 with its driver in SLVT, measured in memory), so both need the
-clock tree or its wires to change. The next pass is to bound the clock-pin slew and the port
-registers' spread at the clock-tree stage. Hold at FF is +5.9 ps, under release 1.1's +9.9
-ps: the ECO moved the launch flops of four scan hops to RVT (the worst was -2.9 ps before it),
+(80.0 ps of slew at TT, 77.0 with its driver in SLVT, measured in memory); the sixth pass's
+ECO swapped only data-path cells. The seventh pass (below) tried fixes for both. Hold at FF is
++5.9 ps, under release 1.1's +9.9 ps: the ECO moved the launch flops of four scan hops to RVT (the worst was -2.9 ps before it),
 and the worst that is left is a logic path into a bank's `wen_in`, which the hold step does not
 touch: its first form also slowed logic cells, and was cut back to scan hops when the timer
 misread setup after it (runs/sixth_pass.rst).
+
+The seventh pass (runs/seventh_pass.rst), a release run of 38e6a43, put a clock step into the
+ECO: late port registers' clock buffers to SLVT (10 buffers; latest port register +53.7 to
++34.4 ps in the flow's reading) and the far clock pin moved to a leaf and routed again. The
+clock items passed, but the ECO's detailed route rewrote every net without most of its patch
+shapes, and `routing`, `drc` and `lvs` failed. From e5fd276 the clock tree stage keeps
+registers off inner clock nets, and the ECO keeps only the flavour swaps.
 
 ## Release 1.1
 
