@@ -171,7 +171,7 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - :doc:`sixth_pass`
    * - seventh full pass: first release run of 1.2, ECO clock step with a routed pin move
      - 38e6a43, one make signoff from an empty build folder
-     - GDS; ECO; signoff run in both modes: SIGNOFF FAIL (routing, drc, lvs: the ECO's detailed route dropped the patch shapes)
+     - GDS; ECO; signoff run in both modes: SIGNOFF FAIL (routing, drc, lvs: the ECO's in-session extraction dropped the patch shapes)
      - +13.6 (signoff, SS, func)
      - 0
      - +5.9 (signoff, FF)

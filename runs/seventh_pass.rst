@@ -58,22 +58,33 @@ at SS, TT and FF (limit 50; the earliest register, ``u_fill.bank_wen[0]``, now s
 and TT), and the worst register clock pin reads 44.9 ps at TT (``u_stepper.step0_u[1]``,
 limit 60). Setup +13.6 ps, hold +5.9 ps, power 59.247 mW, standard cells 22.426 mW.
 
-The routing was broken by the ECO's own detailed route. ``detailed_route`` on the loaded,
-routed design wrote every net back, not only the two that had changed, and kept 589 of the
-129,690 patch shapes that the route stage had added (``RECT`` entries of the nets in
-``6_final.def``: 129,690 in the final stage's, 589 in the ECO's). The patches are the
-minimum-area and via-enclosure fills, hence the M2 minimum-area and V1 enclosure markers
-all over the die. The 8 missing GDS shapes are M2 path ends 3 nm long with no extension
-(``VIA23 ( 152760 * ) ( 152757 * 0 )``), which the GDS merge's DEF reader joined into their
-neighbours ("Joining path (or parts of it) because of short-edged begin or end segments", 8
-times in ``6_1_merge.log``).
+The routing was broken inside the ECO's session, by the extraction that followed its route.
+The database it wrote held 589 of the 129,690 patch shapes that the route stage had added
+(``RECT`` entries of the nets in ``6_final.def``: 129,690 in the final stage's, 589 in the
+ECO's). The patches are the minimum-area and via-enclosure fills, hence the M2 minimum-area
+and V1 enclosure markers all over the die. ``extract_parasitics`` rewrites every net's wire
+without them: the final stage's database alone, read, extracted and written as DEF
+(``read_db``, ``define_process_corner``, ``extract_parasitics``, ``write_def``), also comes
+out with 589. The final report extracts only after it has written its database and DEF,
+which is why the route stage's patches had always survived; the ECO extracted before it wrote
+its own. The 8 missing GDS shapes are M2 path ends 3 nm long with no extension in the
+rewritten wires (``VIA23 ( 152760 * ) ( 152757 * 0 )``), which the GDS merge's DEF reader
+joined into their neighbours ("Joining path (or parts of it) because of short-edged begin or
+end segments", 8 times in ``6_1_merge.log``).
+
+Detailed routing on the whole design does not lose them by itself: the metal ECO trial
+of release 1.2.1 (branch ``release-1.2.1``, ``runs/metal_eco_trial.rst`` there), which routes
+the same way but does not extract, wrote a DEF with 129,702 patch shapes and its GDS merge
+joined no path.
 
 What follows
 ------------
 
-The ECO routes nothing again (e5fd276). Its clock step keeps the flavour swaps, which the
-run above showed to bring the port registers within 40 ps of the mean in the flow's reading
-(38.6 ps at SS in sign-off's), and only reports the worst register clock pin. The clock-pin
+The ECO routes nothing again (e5fd276), and never extracts before it writes its database. Its
+clock step keeps the flavour swaps, which the run above showed to bring the port registers
+within 40 ps of the mean in the flow's reading (38.6 ps at SS in sign-off's), and only reports
+the worst register clock pin. The cause of the loss was found after e5fd276 (see above); a
+routed pin move without the in-session extraction was not tried again. The clock-pin
 slew is handled where it arises, at the clock tree stage: a register whose clock net also
 feeds clock buffers or gates (an inner net of the tree, which the macro gates can stretch)
 moves to the nearest leaf net of its own tree. ``make cts`` with that rule in the sixth pass's
@@ -92,7 +103,6 @@ of its own. On that stage's placement estimate at TT, ``u_sched.iss_yr[2]`` read
 clock slew and the worst register clock pin 34.1 ps (``u_stepper.step0_v[1]``, which read 44.9
 ps routed). Routing, the final stage and the ECO were not yet run on it when this was written.
 
-The metal-only ECO of release 1.2.1 (branch ``release-1.2.1``) routes its changed nets with
-the same ``detailed_route`` on the whole design, so it meets the same loss of patches. Its
-trial ran only sign-off's frozen, equiv, crossings and slack checks, none of which reads the
-patches; it must route the changed nets without rewriting the others before it can pass.
+The ECO's log above was not enough to see the loss: the router's own count read 0 markers,
+and the flow's checks before sign-off (targets, scan shift, pictures) do not read wire
+shapes.

@@ -6,12 +6,14 @@
 #
 # 1. Clock pin slew. The worst register clock pin's slew at the slow corner is
 #    reported, and each pin over WRP_ECO_CLOCK_SLEW (ps) is warned of. The
-#    ECO does not move it: a trial that moved one clock pin and routed the
-#    two nets again with detailed_route on the whole routed design (release
-#    1.2's first release run) came out with 589 of the database's 129,690
-#    patch shapes, and sign-off's drc, routing and lvs checks failed on
-#    thousands of minimum-area and corner-spacing markers. The clock-tree
-#    stage keeps registers off inner clock nets instead (cts_post.tcl).
+#    ECO does not move it: the clock-tree stage keeps registers off inner
+#    clock nets instead (cts_post.tcl). A trial that moved one clock pin
+#    here, routed the two nets again and extracted the design in the same
+#    session (release 1.2's first release run) wrote a database with 589
+#    of its 129,690 patch shapes: extract_parasitics rewrites every net's
+#    wire without them (the same 589 from the final stage's database alone).
+#    Sign-off's drc, routing and lvs then failed on thousands of markers.
+#    The ECO therefore never extracts before it writes its database.
 #
 # 2. Port registers' clock arrival. While a port register arrives more than
 #    WRP_ECO_PORT_LATE (ps) after its clock's mean at the slow corner, the

@@ -27,20 +27,20 @@ The sixth full pass (runs/sixth_pass.rst) failed only `clocks` (core_clk port sk
 50 at SS; one register clock pin at 80.0 ps of 60 at TT). The seventh, a release run of 38e6a43
 from a fresh clone and an empty build folder (runs/seventh_pass.rst), met both clock items
 (port skew 38.6 ps at SS, worst clock pin 44.9 ps at TT) but failed `routing`, `drc` and `lvs`:
-its ECO had routed one moved clock pin with `detailed_route` on the whole routed design, which
-rewrote every net and kept 589 of the 129,690 patch shapes. As of e5fd276 the ECO routes
-nothing again and keeps only its flavour swaps on late port registers' clock paths, and the
-clock tree stage moves registers off inner clock nets (three on this design). That commit has
+its ECO routed one moved clock pin again and then extracted the design in the same session,
+and `extract_parasitics` rewrote every net's wire without its patch shapes (589 of 129,690
+kept) before the database was written. As of e5fd276 the ECO routes nothing again and keeps
+only its flavour swaps on late port registers' clock paths, and the clock tree stage moves
+registers off inner clock nets (three on this design). That commit has
 had its clock tree stage run on the sixth pass's placement only; routing, the ECO and
 sign-off on it are the next run, from a fresh clone. `signoff/pending` holds nothing.
 
 Release 1.2.1 (a new status bit built from the spare cells by a metal-only ECO) needs release
 1.2's signed database and is not built. Its specification, testbench, own mutants, RTL change
 and metal ECO flow (change list, `make metal`, the frozen check and its failing self-test)
-stand on the branch `release-1.2.1`, not on main. Its metal ECO routes with the same
-`detailed_route` on the whole design, so it must first be changed to route the touched nets
-without rewriting the others: its trial passed frozen, equiv, crossings and slack, which do not
-read the patches, and ran no `routing`, `drc` or `lvs`.
+stand on the branch `release-1.2.1`, not on main. Its metal ECO routes without extracting,
+and its trial's DEF kept 129,702 patch shapes; that trial ran sign-off's frozen, equiv,
+crossings and slack checks only, no `routing`, `drc` or `lvs`.
 
 ## Releases
 
@@ -50,7 +50,7 @@ read the patches, and ran no `routing`, `drc` or `lvs`.
 | 1.0.1 | d0327ff | the same | `signoff run --release`: SIGNOFF PASS, 29 checks, release true |
 | 1.1 | 5105d5a | fifth full pass (runs/fifth_pass.rst) | `signoff run --release`: SIGNOFF PASS, 29 checks (goals and record among them), release true |
 | 1.2 | not released | sixth full pass (runs/sixth_pass.rst) | `signoff run`: SIGNOFF FAIL, `clocks` (port skew 53.6 ps of 50 at SS, one clock pin at 80.0 ps of 60 at TT) |
-| 1.2 | not released | seventh full pass at 38e6a43 (runs/seventh_pass.rst) | `signoff run`: SIGNOFF FAIL, `routing`, `drc`, `lvs` (the ECO's detailed route dropped the patch shapes); `clocks` passed |
+| 1.2 | not released | seventh full pass at 38e6a43 (runs/seventh_pass.rst) | `signoff run`: SIGNOFF FAIL, `routing`, `drc`, `lvs` (the ECO's in-session extraction dropped the patch shapes); `clocks` passed |
 
 ## Release 1.2 (not released)
 
@@ -90,8 +90,8 @@ misread setup after it (runs/sixth_pass.rst).
 The seventh pass (runs/seventh_pass.rst), a release run of 38e6a43, put a clock step into the
 ECO: late port registers' clock buffers to SLVT (10 buffers; latest port register +53.7 to
 +34.4 ps in the flow's reading) and the far clock pin moved to a leaf and routed again. The
-clock items passed, but the ECO's detailed route rewrote every net without most of its patch
-shapes, and `routing`, `drc` and `lvs` failed. From e5fd276 the clock tree stage keeps
+clock items passed, but the extraction that the ECO ran before writing its database rewrote
+every net without most of its patch shapes, and `routing`, `drc` and `lvs` failed. From e5fd276 the clock tree stage keeps
 registers off inner clock nets, and the ECO keeps only the flavour swaps.
 
 ## Release 1.1
