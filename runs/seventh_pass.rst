@@ -56,7 +56,10 @@ Sign-off
 The two clock items of the sixth pass are met: core_clk's port skew is 38.6, 30.7 and 26.8 ps
 at SS, TT and FF (limit 50; the earliest register, ``u_fill.bank_wen[0]``, now sets it at SS
 and TT), and the worst register clock pin reads 44.9 ps at TT (``u_stepper.step0_u[1]``,
-limit 60). Setup +13.6 ps, hold +5.9 ps, power 59.247 mW, standard cells 22.426 mW.
+limit 60). Setup +13.6 ps, hold +5.9 ps, power 59.247 mW, standard cells 22.426 mW. The
+stepper loop (``make loop-corners``, one corner a session on sign-off's parasitics) reads
++89.8, +340.9 and +481.9 ps of setup and +52.9, +37.8 and +28.4 ps of hold at SS, TT and FF,
+and the views' consistency read found no model more than 1 ps optimistic.
 
 The routing was broken inside the ECO's session, by the extraction that followed its route.
 The database it wrote held 589 of the 129,690 patch shapes that the route stage had added
