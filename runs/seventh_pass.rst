@@ -109,3 +109,41 @@ ps routed). Routing, the final stage and the ECO were not yet run on it when thi
 The ECO's log above was not enough to see the loss: the router's own count read 0 markers,
 and the flow's checks before sign-off (targets, scan shift, pictures) do not read wire
 shapes.
+
+Trial of e5fd276 from the clock tree stage
+------------------------------------------
+
+In the sixth pass's clone (``/work/wrp-r12``, its own build folder), with e5fd276's
+``cts_post.tcl``, ``eco.tcl``, ``eco_clock.tcl`` and ``flow/flow.mk`` copied in (and the
+comment-only change of a6d22b8 to ``eco_clock.tcl``), ``make cts`` and then ``make eco`` ran the
+clock tree, route, final and ECO stages again on the sixth pass's placement. This is a trial,
+not a release run: the stages before the clock tree come from the sixth pass's clone.
+
+.. code-block:: text
+
+   detailed route markers after each pass: 27,013, 3,793, 2,548, 47, 1, 1, 0 (42.3 min, 28.4 GB peak)
+   [INFO FLW-0987] worst register clock pin slew at the slow corner: 45.7 ps (u_ahb.gen_eye\[0\].gen_base\[2\].low_reg\[14\]$_DFF_P_/CLK)
+   [INFO FLW-0991] port registers: latest +51.8 ps off the mean at the slow corner before, +39.3 after (u_stepper.next_fx\[8\]$_SDFF_PP0_/CLK), earliest -41.0 (u_fill.bank_wen\[0\]$_SDFF_PN0_/CLK); 8 clock buffers to SLVT
+   [INFO FLW-0978] hold: 7 scan hops under +10.0 ps, launch flops to RVT, worst hold now +9.8 ps
+   [INFO FLW-0967] after the ECO: 0 cells to SLVT, worst setup +21.0 ps, worst hold +9.8 ps
+
+The ECO's ``6_final.def`` holds 129,652 patch shapes and the GDS merge joined no path.
+``signoff run --only timing,routing,drc,lvs`` on its database:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+           port_skew/func/SS/core_clk: 0.040966 ns (at most 0.05), u_fill.bank_wen[0] (early)
+           port_skew/func/TT/core_clk: 0.032919 ns; FF: 0.028753 ns
+           slew/func/TT: 35.924 ps (at most 60), u_ahb.gen_eye[0].gen_base[2].low_reg[14]
+   PASS  slack, corners, electrical, parasitics, constrained, exceptions, sdc
+   figures: setup_slack_ns=0.02166 hold_slack_ns=0.009836
+   SIGNOFF PARTIAL wrp (not signed off): 11 passed
+
+Setup is +21.7 ps and hold +9.8 ps (release 1.1: +12.3 and +9.9). The other checks (bench,
+gate level, equiv, power, goals, record, IR and the rest), the project's own checks, the
+pictures and the views were not run on this trial. Release 1.2 is one ``make signoff`` from a
+fresh clone at the commit that carries this, then ``signoff run --release``.

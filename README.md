@@ -31,9 +31,12 @@ its ECO routed one moved clock pin again and then extracted the design in the sa
 and `extract_parasitics` rewrote every net's wire without its patch shapes (589 of 129,690
 kept) before the database was written. As of e5fd276 the ECO routes nothing again and keeps
 only its flavour swaps on late port registers' clock paths, and the clock tree stage moves
-registers off inner clock nets (three on this design). That commit has
-had its clock tree stage run on the sixth pass's placement only; routing, the ECO and
-sign-off on it are the next run, from a fresh clone. `signoff/pending` holds nothing.
+registers off inner clock nets (three on this design). A trial of that flow from the clock
+tree stage on the sixth pass's placement, in the sixth pass's clone (not a release run),
+passed `signoff run --only timing,routing,drc,lvs`: port skew 41.0 ps at SS, worst clock pin
+35.9 ps at TT, setup +21.7 ps, hold +9.8 ps (runs/seventh_pass.rst). The other checks were not
+run on it. Release 1.2 is the next run: one `make signoff` from a fresh clone and an empty
+build folder, then `signoff run --release`. `signoff/pending` holds nothing.
 
 Release 1.2.1 (a new status bit built from the spare cells by a metal-only ECO) needs release
 1.2's signed database and is not built. Its specification, testbench, own mutants, RTL change
