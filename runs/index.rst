@@ -179,6 +179,16 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - fails (sign-off: 19,838 M2 minimum-area markers among others)
      - 10,452 (signoff)
      - :doc:`seventh_pass`
+   * - eighth full pass: release run of 1.2, registers off inner clock nets, ECO routes nothing
+     - 32e5918, one make signoff from a fresh clone and an empty build folder
+     - GDS; ECO; signoff run in both modes: SIGNOFF PASS, then ``--release``: SIGNOFF PASS, release true
+     - +21.7 (signoff, SS, func)
+     - 0
+     - +9.8 (signoff, FF)
+     - 0 after extra iterations; 0 detailed-route markers after seven passes
+     - passes
+     - 10,433 (signoff)
+     - :doc:`eighth_pass`
 
 Four records cover work on a signed database that ran no stage of the flow:
 :doc:`timing_models` (the late and early Liberty models of release 1.0.1),

@@ -16,34 +16,17 @@ The picture shows the signed database without fill, its cells coloured by unit
 
 ## Status
 
-The design is **signed off** and released as 1.1 (5105d5a, below). Release 1.1 gates the clock
-of every SRAM macro pin by its enable and recovers power in the timing ECO, at the same
-function, clock and outline: the block's power on the reference workload fell from 85.32 to
-59.27 mW, an estimate on the macros' placeholder views (runs/fifth_pass.rst). The figures of
-the target table below come from its fifth full pass unless they name another.
+The design is **signed off** and released as 1.2 (32e5918, below): release 1.1's block with 50
+groups of spare cells in the base layers, at the same function, clock and outline. One `make
+signoff` from a fresh clone of 32e5918 with an empty build folder, then `signoff run --release`
+in that clone, read SIGNOFF PASS with release true (runs/eighth_pass.rst). Its figures: setup
++21.7 ps, hold +9.8 ps at FF, power 59.22 mW and standard cells 22.40 mW on the reference
+workload (estimates on the macros' placeholder views), stepper loop +54.1 ps of setup at SS.
+The figures of the target table below come from release 1.1's fifth full pass unless they name
+another. `signoff/pending` holds nothing.
 
-Release 1.2, which adds 50 groups of spare cells to the base layers, is **not signed off**.
-The sixth full pass (runs/sixth_pass.rst) failed only `clocks` (core_clk port skew 53.6 ps of
-50 at SS; one register clock pin at 80.0 ps of 60 at TT). The seventh, a release run of 38e6a43
-from a fresh clone and an empty build folder (runs/seventh_pass.rst), met both clock items
-(port skew 38.6 ps at SS, worst clock pin 44.9 ps at TT) but failed `routing`, `drc` and `lvs`:
-its ECO routed one moved clock pin again and then extracted the design in the same session,
-and `extract_parasitics` rewrote every net's wire without its patch shapes (589 of 129,690
-kept) before the database was written. As of e5fd276 the ECO routes nothing again and keeps
-only its flavour swaps on late port registers' clock paths, and the clock tree stage moves
-registers off inner clock nets (three on this design). A trial of that flow from the clock
-tree stage on the sixth pass's placement, in the sixth pass's clone (not a release run),
-passed `signoff run --only timing,routing,drc,lvs`: port skew 41.0 ps at SS, worst clock pin
-35.9 ps at TT, setup +21.7 ps, hold +9.8 ps (runs/seventh_pass.rst). The other checks were not
-run on it. Release 1.2 is the next run: one `make signoff` from a fresh clone and an empty
-build folder, then `signoff run --release`. `signoff/pending` holds nothing.
-
-Release 1.2.1 (a new status bit built from the spare cells by a metal-only ECO) needs release
-1.2's signed database and is not built. Its specification, testbench, own mutants, RTL change
-and metal ECO flow (change list, `make metal`, the frozen check and its failing self-test)
-stand on the branch `release-1.2.1`, not on main. Its metal ECO routes without extracting,
-and its trial's DEF kept 129,702 patch shapes; that trial ran sign-off's frozen, equiv,
-crossings and slack checks only, no `routing`, `drc` or `lvs`.
+Release 1.2.1 (a new status bit built from the spare cells by a metal-only ECO on release 1.2's
+database) stands on the branch `release-1.2.1` and is not released.
 
 ## Releases
 
@@ -54,48 +37,50 @@ crossings and slack checks only, no `routing`, `drc` or `lvs`.
 | 1.1 | 5105d5a | fifth full pass (runs/fifth_pass.rst) | `signoff run --release`: SIGNOFF PASS, 29 checks (goals and record among them), release true |
 | 1.2 | not released | sixth full pass (runs/sixth_pass.rst) | `signoff run`: SIGNOFF FAIL, `clocks` (port skew 53.6 ps of 50 at SS, one clock pin at 80.0 ps of 60 at TT) |
 | 1.2 | not released | seventh full pass at 38e6a43 (runs/seventh_pass.rst) | `signoff run`: SIGNOFF FAIL, `routing`, `drc`, `lvs` (the ECO's in-session extraction dropped the patch shapes); `clocks` passed |
+| 1.2 | 32e5918 | eighth full pass (runs/eighth_pass.rst) | `signoff run --release`: SIGNOFF PASS, 29 checks (goals and record among them), release true |
 
-## Release 1.2 (not released)
+## Release 1.2
 
 Release 1.2 puts spare cells into the base layers, so that a late logic fix costs only metal and
 via masks, at the same function, clock and outline. `tb/` is equal to release 1.1's:
-`git diff 5105d5a HEAD -- tb/` prints nothing.
+`git diff 5105d5a 32e5918 -- tb/` prints nothing. Its database is the eighth full pass
+(runs/eighth_pass.rst): one `make signoff` from a fresh clone of 32e5918 with an empty build
+folder, then `signoff run --release` in the same clone.
 
 * 50 groups of 17 cells (16 spares and a TIELO) stand on an 11 x 6 grid, none in a macro halo
   or a bank channel: 850 cells, 114.5 um2, 1.1% of the logic cells and of their area. The
   mix, the grid and what each cell can build are in the specification (Spare cells). No
   standard-cell point outside the bank channels lies more than 17.7 um from a group; the far
-  ends of the channels lie up to 38.6 um from one, since the channels stay free.
+  ends of the channels lie up to 38.6 um from one, since the channels stay free. None is in
+  use.
 * The spares are FIRM and dont_touch, out of the scan chains (the targets and scan shift checks
   list the 100 spare flops as excluded) and off the clock tree: a spare flop's clock pin is tied
   low until an ECO connects it to the nearest leaf net.
 * The targets check, the power split by unit and the layout picture show them as a group of
-  their own (runs/sixth_pass_units.png).
-* The stepper loop reads +89.9, +341.0 and +482.0 ps of setup at SS, TT and FF (1.1: +27.4,
-  +304.8, +465.3) and +52.6, +37.5 and +28.2 ps of hold (`make loop-corners`, sixth pass). The
-  spares read 0.010 mW on the workload.
+  their own (runs/eighth_pass_units.png). The spares read 0.010 mW on the workload.
+* Against release 1.1 (runs/fifth_pass.rst): setup +21.7 ps (+12.3), hold +9.8 ps at FF
+  (+9.9), power 59.22 mW (59.27), standard cells 22.40 mW (22.46), cell area 10,433 um2
+  (10,258), wire 551,710 um (554,794), worst pin slew 0.283 ns at FF (0.308), core_clk port
+  skew 41.0 ps at SS (42.6), worst register clock pin 35.9 ps at TT (39.8).
+* The stepper loop reads +54.1, +320.5 and +471.2 ps of setup at SS, TT and FF (1.1: +27.4,
+  +304.8, +465.3) and +65.3, +44.2 and +31.7 ps of hold (`make loop-corners`, eighth pass).
 * Release 1.1's findings were traced (runs/sixth_pass.rst): the power recovery had not caused
   the loop's fall from +51.5 to +27.4 ps (it touched 9 of the loop's 180 cells, none on the
   worst path), and the worst slew sat on flop outputs driving long wires. The recovery now
   leaves the loop alone, the ECO brings the loop's paths to +50 ps, the repair after global
   routing keeps 35% of slew margin, and recovered cells over 120 ps of output slew go back.
+* Hold at FF is +9.8 ps (+9.836), 0.1 ps under release 1.1's +9.9 ps, on a logic path into a
+  bank's write enable, which the ECO's hold step (scan hops only) does not touch; none of
+  runs/hold_buffers.rst's fixes was built, and the hold buffers rose from 3,221 to 3,392
+  (runs/eighth_pass.rst, Hold at FF).
 
-The sixth pass's `signoff run` (SIGNOFF FAIL, 28 passed) fails only the two clock items above. The port
-registers of `u_stepper`'s gated `next_clk` branch arrive up to 53.6 ps after the mean at SS,
-and one register of `u_sched` sits at the far end of a level-4 clock net with 24 fF of wire
-(80.0 ps of slew at TT, 77.0 with its driver in SLVT, measured in memory); the sixth pass's
-ECO swapped only data-path cells. The seventh pass (below) tried fixes for both. Hold at FF is
-+5.9 ps, under release 1.1's +9.9 ps: the ECO moved the launch flops of four scan hops to RVT (the worst was -2.9 ps before it),
-and the worst that is left is a logic path into a bank's `wen_in`, which the hold step does not
-touch: its first form also slowed logic cells, and was cut back to scan hops when the timer
-misread setup after it (runs/sixth_pass.rst).
-
-The seventh pass (runs/seventh_pass.rst), a release run of 38e6a43, put a clock step into the
-ECO: late port registers' clock buffers to SLVT (10 buffers; latest port register +53.7 to
-+34.4 ps in the flow's reading) and the far clock pin moved to a leaf and routed again. The
-clock items passed, but the extraction that the ECO ran before writing its database rewrote
-every net without most of its patch shapes, and `routing`, `drc` and `lvs` failed. From e5fd276 the clock tree stage keeps
-registers off inner clock nets, and the ECO keeps only the flavour swaps.
+Three passes led to it. The sixth (runs/sixth_pass.rst) failed only `clocks`: core_clk port
+skew 53.6 ps of 50 at SS, and one register at the far end of an inner clock net at 80.0 ps of
+60 at TT. The seventh (runs/seventh_pass.rst), a release run of 38e6a43, met both with a clock
+step in the ECO, but that step routed a moved clock pin and extracted the design in the same
+session, and `extract_parasitics` rewrote every net without its patch shapes, so `routing`,
+`drc` and `lvs` failed. From e5fd276 the clock tree stage keeps registers off inner clock
+nets, and the ECO routes nothing.
 
 ## Release 1.1
 
