@@ -96,7 +96,8 @@ changes nothing. Unlisted addresses read 0 and ignore writes. Bits not listed re
    * - 0x008
      - ``CORE_STATUS``
      - R, needs the core
-     - [0] ``FRAME_BUSY``, [1] ``EYE``, [2] ``AXI_ERROR``, [3] ``OVERRUN``, [4] ``BOX_OVERFLOW``, [5] ``CONFIG_VALID``
+     - [0] ``FRAME_BUSY``, [1] ``EYE``, [2] ``AXI_ERROR``, [3] ``OVERRUN``, [4] ``BOX_OVERFLOW``, [5] ``CONFIG_VALID``,
+       [6] ``STREAM_STALL``
    * - 0x010
      - ``FRAME``
      - RW
@@ -137,6 +138,10 @@ changes nothing. Unlisted addresses read 0 and ignore writes. Bits not listed re
      - ``MESH``
      - RW, needs the core
      - mesh RAM word w at 0x1000 + 16w, its 32-bit part k (bits 32k+31:32k) at + 4k
+
+``CORE_STATUS`` is kept in the core and reaches the read data through two ``hclk`` flops, so a
+read shows a change in the core a few ``hclk`` cycles late. What sets and clears its sticky flags
+is given in the specification (sections Frame control, Tiles, regions and planes, and Stream).
 
 The configuration registers (0x010 to 0x094) are the working set. Reads return the working set,
 not the configuration the core is using. They have no reset, so software writes all of them
@@ -208,6 +213,8 @@ Where requests meet
      - order free: a tile reads the old or the new word.
    * - AXI read response SLVERR or DECERR
      - the beat is used as received, the frame goes on, ``CORE_STATUS.AXI_ERROR`` is set.
+   * - ``CORE_STATUS`` read while a flag changes in the core
+     - order free: the read returns the value from before or after the change.
    * - core reset during a frame
      - the frame ends at once with no ``sb_frame_done``. Outstanding bursts are dropped by
        both ends. The last committed configuration is pending again on the AHB side.

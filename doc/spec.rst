@@ -111,9 +111,9 @@ core reset), the frame start is dropped and ``CORE_STATUS.CONFIG_VALID`` reads 0
 while a frame runs is ignored and sets ``CORE_STATUS.OVERRUN``.
 
 The core walks the output tiles in raster order, ``tx`` fastest. ``sb_frame_done`` pulses for
-one cycle when the frame's last stream beat is accepted. The error flags in ``CORE_STATUS``
-(AXI error, overrun, box overflow) are cleared when a frame is taken and are sticky until the
-next one.
+one cycle when the frame's last stream beat is accepted. The sticky flags in ``CORE_STATUS``
+(AXI error, overrun, box overflow, stream stall) are cleared when a frame is taken or the core is
+reset, and hold until then.
 
 An AXI read response other than OKAY still delivers its beat, which is written to the tile
 buffer as received. The frame goes on and ``CORE_STATUS.AXI_ERROR`` is set.
@@ -301,6 +301,11 @@ green in 19:10, blue in 9:0 and bits 31:30 zero. Beats leave tile by tile in the
 tile's 128 beats row by row. ``m_axis_tlast`` marks the last beat of each tile.
 ``m_axis_tuser[0]`` is set on the first beat of the frame, ``m_axis_tuser[1]`` is the eye, and
 ``m_axis_tuser[3:2]`` is the tile's region (0 fovea, 1 mid ring, 2 periphery).
+
+``CORE_STATUS.STREAM_STALL`` is set in every ``core_clk`` cycle in which ``m_axis_tvalid`` is
+high and ``m_axis_tready`` low. Software can then tell a frame held up by the compositor from
+one held up by the read master, which ``sb_frame_done`` and the other flags do not show. The
+stream does not depend on the flag.
 
 Reference frame
 ---------------
