@@ -37,6 +37,9 @@ The bench places ``wrp`` once, as ``dut``, and plays the SoC around it. Every pa
    * - Stream sink
      - Compares every accepted beat with the expected stream. ``tready`` stays high, or is
        random (high 65% of cycles) with stalls of 20 to 179 cycles about every 400 cycles.
+       It notes every cycle in which ``tready`` holds a valid beat, and that gives the expected
+       ``CORE_STATUS.STREAM_STALL`` (cleared by a core reset and by each frame that the bench
+       expects to be taken).
    * - Sideband
      - ``sb_frame_start`` is one cycle long. ``sb_eye`` carries the eye with it and a random
        value at all other times.
@@ -114,7 +117,10 @@ Runs
    * - ``+test=backpressure +case=ref +seed=3``
      - Four frames of the reference case with random ``tready`` and stalls, random ``arready``,
        ``rvalid`` gaps and extra latency, bit-exact, the later three without a commit and without
-       a region swap.
+       a region swap. ``CORE_STATUS.STREAM_STALL`` reads 1 after each of them and still 1 after
+       500 idle cycles. A frame with ``tready`` held high and the same read gaps reads 0 after its
+       256th beat and after it ends. A frame under back-pressure reads 1 after its 1,024th beat,
+       then a core reset cuts it and every sticky flag reads 0. The frame after the reset reads 0.
      - DR-01, DR-10
    * - ``+test=registers +case=small +seed=3``
      - Read-back of every configuration register after the script, and of every mesh part
@@ -129,7 +135,8 @@ Runs
    * - ``+test=frame +case=origins +seed=1``
      - Boxes at every origin column mod 8, 40 pixels wide, both parities on the coarser planes,
        bursts split at 4 KB, bit-exact with group timing. Then six frames under back-pressure, as
-       in the back-pressure run, in every frame run.
+       in the back-pressure run, in every frame run, after which ``CORE_STATUS.STREAM_STALL``
+       reads 1.
      - DR-01, DR-10
    * - ``+test=frame +case=negx +seed=4``
      - Tiles with a negative x difference and row straddles, bit-exact, with the cycles of every
@@ -276,40 +283,40 @@ no extra cycle at any row start.
      - Seconds
    * - ``test=workload,case=ref``
      - pass, figure 0.9349
-     - 0.48
+     - 0.28
    * - ``test=backpressure,case=ref,seed=3``
      - pass
-     - 1.65
+     - 2.20
    * - ``test=registers,case=small,seed=3``
      - pass
-     - 0.11
+     - 0.07
    * - ``test=frame,case=origins,seed=1``
      - pass
-     - 0.33
+     - 0.20
    * - ``test=frame,case=negx,seed=4``
      - pass
-     - 0.20
+     - 0.13
    * - ``test=frame,case=gaze,seed=2``
      - pass
-     - 0.38
+     - 0.23
    * - ``test=axi_error,case=small,seed=5``
      - pass
-     - 0.10
+     - 0.08
    * - ``test=overrun,case=wide,seed=6``
      - pass
      - 0.08
    * - ``test=resets,case=small,seed=7``
      - pass
-     - 0.20
+     - 0.17
    * - ``test=first_cycle,case=small,seed=8``
      - pass
-     - 0.06
+     - 0.07
    * - ``test=commit_core,case=small,seed=9``
      - pass
-     - 0.56
+     - 0.59
    * - ``test=commit_ahb,case=small,seed=10``
      - pass
-     - 0.57
+     - 0.60
 
 The runs also pass with ``core_clk`` at 0.8, 1.3 and 2.0 ns. They pass as well when built with
 ``--x-initial unique`` and started from three random initial states. Every randomized run passes
@@ -331,6 +338,11 @@ Known misses
   back-pressure.
 * ``CORE_STATUS.BOX_OVERFLOW`` is expected set for the ``gaze`` case alone, from the case's
   description, and clear for every other case.
+* ``CORE_STATUS.STREAM_STALL`` is compared after frames and at two points in frames of the
+  back-pressure run. A read cannot place the cycle in which the flag was set, so a flag that
+  comes some cycles late passes as long as it arrives before the read. Every frame under
+  back-pressure also has long stalls, so a flag that needed more than one stalled cycle in a row
+  would pass.
 * After a dropped frame start only ``CONFIG_VALID`` and ``FRAME_BUSY`` of ``CORE_STATUS`` are
   checked, since the specification gives no value for the other bits then. The one exception is
   ``OVERRUN`` after a frame start that came while the core was busy with a dropped one.

@@ -38,6 +38,7 @@ module wrp_tb;
   localparam int CORE_OVERRUN = 3;
   localparam int CORE_BOX_OVERFLOW = 4;
   localparam int CORE_CONFIG_VALID = 5;
+  localparam int CORE_STREAM_STALL = 6;
 
   // Configurations: the case as written, and a cropped frame with other AXI attributes
   localparam int CFG_CASE = 0;
@@ -575,6 +576,10 @@ module wrp_tb;
   bit stream_waiting = 0;
   logic [135:0] stream_held = '0;
 
+  // What CORE_STATUS.STREAM_STALL must hold, cleared by core reset and by open_frame
+  bit stream_stall_seen = 0;
+  int stream_stall_cycles = 0;
+
   function automatic bit next_tready();
     if (!random_tready)
       return 1;
@@ -660,6 +665,7 @@ module wrp_tb;
       end
       core_reset_edges++;
       stream_waiting = 0;
+      stream_stall_seen = 0;
       m_axis_tready <= 1'b0;
     end else begin
       core_reset_edges = 0;
@@ -680,6 +686,10 @@ module wrp_tb;
       if (m_axis_tvalid && m_axis_tready)
         take_beat();
       stream_waiting = m_axis_tvalid && !m_axis_tready;
+      if (stream_waiting) begin
+        stream_stall_seen = 1;
+        stream_stall_cycles++;
+      end
       stream_held = {3'b000, m_axis_tlast, m_axis_tuser, m_axis_tdata};
 
       // Frame done
@@ -918,6 +928,7 @@ module wrp_tb;
     frame_ar_count = 0;
     frame_open = 1;
     swap_window = 1;
+    stream_stall_seen = 0;
   endtask
 
   // Drives sb_frame_start for one cycle, with sb_eye valid only then
@@ -998,17 +1009,18 @@ module wrp_tb;
     wait_core(cycles);
   endtask
 
-  task automatic check_core_status(input logic [5:0] expected, input logic [5:0] mask, input string what);
+  task automatic check_core_status(input logic [6:0] expected, input logic [6:0] mask, input string what);
     logic [31:0] data;
     wait_core(24);
     ahb_read(REG_CORE_STATUS, data);
-    if ((data[5:0] & mask) != (expected & mask) || data[31:6] != '0)
+    if ((data[6:0] & mask) != (expected & mask) || data[31:7] != '0)
       fail($sformatf("%s: CORE_STATUS reads 0x%02h, expected 0x%02h under mask 0x%02h", what, data, expected, mask));
   endtask
 
-  function automatic logic [5:0] core_status_after(input bit axi_error, input bit overrun);
-    logic [5:0] status;
+  function automatic logic [6:0] core_status_after(input bit axi_error, input bit overrun);
+    logic [6:0] status;
     status = '0;
+    status[CORE_STREAM_STALL] = stream_stall_seen;
     status[CORE_CONFIG_VALID] = 1'b1;
     status[CORE_BOX_OVERFLOW] = case_name == "gaze";
     status[CORE_OVERRUN] = overrun;
@@ -1018,7 +1030,10 @@ module wrp_tb;
   endfunction
 
   // With no valid configuration only these two bits are defined
-  localparam logic [5:0] INVALID_MASK = 6'b100001;
+  localparam logic [6:0] INVALID_MASK = 7'b0100001;
+
+  // After a core reset every bit but the eye is defined
+  localparam logic [6:0] RESET_MASK = 7'b1111101;
 
   task automatic power_on();
     core_rst_n = 1'b0;
@@ -1052,7 +1067,7 @@ module wrp_tb;
     check_status(STATUS_PENDING, 1, "after the commit");
     group_check = 1;
     run_frame(CFG_NONE, CFG_CASE, SWAP_MUST, "workload frame");
-    check_core_status(core_status_after(0, 0), 6'h3F, "after the workload frame");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the workload frame");
 
     cycles = last_beat_cycle - frame_start_cycle;
     figure = real'(case_beats) / real'(cycles);
@@ -1068,6 +1083,21 @@ module wrp_tb;
                      MIN_PIXELS_PER_LANE_CYCLE));
   endtask
 
+  task automatic expect_stall_seen(input string what);
+    if (!stream_stall_seen)
+      fail($sformatf("%s: tready never held a valid beat", what));
+  endtask
+
+  // CORE_STATUS read in mid-frame, with the frame busy
+  task automatic check_stall_in_frame(input logic expected, input string what);
+    logic [31:0] data;
+    ahb_read(REG_CORE_STATUS, data);
+    if (!frame_open)
+      fail($sformatf("%s: the frame ended before CORE_STATUS was read", what));
+    if (!data[CORE_FRAME_BUSY] || data[CORE_STREAM_STALL] != expected || data[31:7] != '0)
+      fail($sformatf("%s: CORE_STATUS reads 0x%02h, STREAM_STALL should be %0d", what, data, expected));
+  endtask
+
   // Random tready with long stalls, random arready, rvalid gaps and extra latency
   task automatic test_backpressure();
     power_on();
@@ -1075,11 +1105,47 @@ module wrp_tb;
     random_tready = 1;
     axi_gaps = 1;
     run_frame(CFG_NONE, CFG_CASE, SWAP_MUST, "first frame under back-pressure");
-    check_core_status(core_status_after(0, 0), 6'h3F, "after the first frame");
+    expect_stall_seen("first frame under back-pressure");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the first frame");
     for (int frame = 1; frame < 4; frame++) begin
       run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, $sformatf("frame %0d under back-pressure", frame));
-      check_core_status(core_status_after(0, 0), 6'h3F, "after a frame under back-pressure");
+      expect_stall_seen("frame under back-pressure");
+      check_core_status(core_status_after(0, 0), 7'h7F, "after a frame under back-pressure");
     end
+
+    // STREAM_STALL is cleared when the next frame is taken, not when it ends
+    random_tready = 0;
+    wait_core(500);
+    check_core_status(core_status_after(0, 0), 7'h7F, "before a frame without back-pressure");
+    $display("cycle %0d: frame without back-pressure", cycle);
+    open_frame(CFG_CASE, CFG_NONE, SWAP_NEVER);
+    pulse_frame_start(case_eye);
+    fork
+      wait_frame("frame without back-pressure");
+      begin
+        wait_beats(256);
+        check_stall_in_frame(0, "frame without back-pressure");
+      end
+    join
+    check_core_status(core_status_after(0, 0), 7'h7F, "after a frame without back-pressure");
+
+    // A core reset clears STREAM_STALL
+    random_tready = 1;
+    $display("cycle %0d: frame under back-pressure, cut by a core reset", cycle);
+    open_frame(CFG_CASE, CFG_NONE, SWAP_NEVER);
+    pulse_frame_start(case_eye);
+    wait_beats(1024);
+    expect_stall_seen("frame before the core reset");
+    wait_core(24);
+    check_stall_in_frame(1, "frame under back-pressure");
+    core_reset(CORE_RESET_CYCLES);
+    if (frame_complete)
+      fail("the frame completed although the core reset came first");
+    check_core_status(7'h00, RESET_MASK, "after a core reset in a frame under back-pressure");
+    random_tready = 0;
+    run_frame(CFG_NONE, CFG_CASE, SWAP_MUST, "frame after the core reset");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the frame that followed the core reset");
+    $display("backpressure: %0d cycles with a valid beat held by tready", stream_stall_cycles);
   endtask
 
   // Frame of the case with the group timing checked, then frames of it under back-pressure
@@ -1088,7 +1154,7 @@ module wrp_tb;
     load_script();
     group_check = 1;
     run_frame(CFG_NONE, CFG_CASE, SWAP_MUST, "frame");
-    check_core_status(core_status_after(0, 0), 6'h3F, "after the frame");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the frame");
     $display("frame: %0d groups timed, %0d extra cycles at row starts, %0d reads, longest outstanding %0d",
              groups_checked, row_start_extra, total_ar_count, longest_outstanding);
     group_check = 0;
@@ -1096,7 +1162,7 @@ module wrp_tb;
     axi_gaps = 1;
     for (int frame = 1; frame < 7; frame++)
       run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, $sformatf("frame %0d under back-pressure", frame));
-    check_core_status(core_status_after(0, 0), 6'h3F, "after the frames under back-pressure");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the frames under back-pressure");
   endtask
 
   // Register read-back, mesh parts, unlisted addresses, access sizes, working set against active set
@@ -1113,7 +1179,7 @@ module wrp_tb;
     check_status(STATUS_PENDING, 0, "after reset");
     check_status(STATUS_CORE_IN_RESET, 0, "after reset");
     check_status(STATUS_COPY_BUSY, 0, "after reset");
-    check_core_status(6'h00, INVALID_MASK, "before any commit");
+    check_core_status(7'h00, INVALID_MASK, "before any commit");
 
     // Script and full read-back
     load_script();
@@ -1194,7 +1260,7 @@ module wrp_tb;
           ahb_write(14'(config_offsets[i]), random32());
       end
     join
-    check_core_status(core_status_after(0, 0), 6'h3F, "after the frame");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the frame");
     check_status(STATUS_PENDING, 0, "after the frame took the commit");
 
     // A commit of an access size other than 32 bits does nothing
@@ -1214,7 +1280,7 @@ module wrp_tb;
     run_frame(CFG_CASE, CFG_CASE, SWAP_MUST, "frame after two commits");
     commit_config(CFG_CROP);
     run_frame(CFG_CASE, CFG_CROP, SWAP_MUST, "cropped frame");
-    check_core_status(core_status_after(0, 0), 6'h3F, "after the cropped frame");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the cropped frame");
     $display("registers: %0d groups timed", groups_checked);
   endtask
 
@@ -1230,11 +1296,11 @@ module wrp_tb;
     if (frame_ar_count <= error_burst_decode || error_beats_sent == 0)
       fail($sformatf("the frame issued %0d bursts, too few to inject errors at %0d and %0d", frame_ar_count,
                      error_burst_slave, error_burst_decode));
-    check_core_status(core_status_after(1, 0), 6'h3F, "after SLVERR and DECERR");
+    check_core_status(core_status_after(1, 0), 7'h7F, "after SLVERR and DECERR");
     error_burst_slave = -1;
     error_burst_decode = -1;
     run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, "frame after the errors");
-    check_core_status(core_status_after(0, 0), 6'h3F, "after a clean frame");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after a clean frame");
 
     // Each response code alone must set the flag
     for (int code = 0; code < 2; code++) begin
@@ -1246,11 +1312,11 @@ module wrp_tb;
       run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, code == 0 ? "frame with SLVERR alone" : "frame with DECERR alone");
       if (error_beats_sent == errors_before)
         fail($sformatf("the frame issued %0d bursts, too few to inject an error", frame_ar_count));
-      check_core_status(core_status_after(1, 0), 6'h3F, code == 0 ? "after SLVERR alone" : "after DECERR alone");
+      check_core_status(core_status_after(1, 0), 7'h7F, code == 0 ? "after SLVERR alone" : "after DECERR alone");
       error_burst_slave = -1;
       error_burst_decode = -1;
       run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, "clean frame");
-      check_core_status(core_status_after(0, 0), 6'h3F, "after a clean frame");
+      check_core_status(core_status_after(0, 0), 7'h7F, "after a clean frame");
     end
     $display("axi_error: %0d beats with SLVERR or DECERR", error_beats_sent);
   endtask
@@ -1268,9 +1334,9 @@ module wrp_tb;
     pulse_frame_start(case_eye);
     wait_frame("frame with two more frame starts");
     wait_core(600);
-    check_core_status(core_status_after(0, 1), 6'h3F, "after the overrun");
+    check_core_status(core_status_after(0, 1), 7'h7F, "after the overrun");
     run_frame(CFG_CASE, CFG_NONE, SWAP_NEVER, "next frame");
-    check_core_status(core_status_after(0, 0), 6'h3F, "after the next frame");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the next frame");
   endtask
 
   // AHB traffic that tolerates resets: register rewrites, mesh reads and rewrites
@@ -1458,7 +1524,7 @@ module wrp_tb;
     core_reset(CORE_RESET_CYCLES);
     wait_core(2);
     expect_no_frame(400, "frame start with no commit since the AHB reset");
-    check_core_status(6'h00, INVALID_MASK, "after a dropped frame start");
+    check_core_status(7'h00, INVALID_MASK, "after a dropped frame start");
     ahb_write(REG_CTRL, 32'd1);
     run_frame(CFG_NONE, CFG_CASE, SWAP_MUST, "frame after the new commit");
 
@@ -1478,10 +1544,10 @@ module wrp_tb;
       wait_core(16);
       check_status(STATUS_PENDING, 0, "after both resets");
       expect_no_frame(400, "frame start after both resets");
-      check_core_status(6'h00, INVALID_MASK, "after both resets");
+      check_core_status(7'h00, INVALID_MASK, "after both resets");
       ahb_write(REG_CTRL, 32'd1);
       run_frame(CFG_NONE, CFG_CASE, SWAP_MUST, $sformatf("frame after both resets %0d", round));
-      check_core_status(core_status_after(0, 0), 6'h3F, "after both resets and a frame");
+      check_core_status(core_status_after(0, 0), 7'h7F, "after both resets and a frame");
     end
     $display("resets: AHB resets %0d, core resets %0d, longest outstanding %0d", ahb_resets, core_resets,
              longest_outstanding);
@@ -1558,7 +1624,7 @@ module wrp_tb;
       sb_frame_start = 1'b0;
       wait_frame($sformatf("frame started in the first cycle after core reset %0d", round));
     end
-    check_core_status(core_status_after(0, 0), 6'h3F, "after the first-cycle frames");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the first-cycle frames");
 
     // Same, with both resets ending together: no commit since the AHB reset, so the start is dropped
     fork
@@ -1583,7 +1649,7 @@ module wrp_tb;
       end
     join
     wait_core(400);
-    check_core_status(6'h00, INVALID_MASK, "after a first-cycle start with no commit");
+    check_core_status(7'h00, INVALID_MASK, "after a first-cycle start with no commit");
     ahb_write(REG_CTRL, 32'd1);
     run_frame(CFG_NONE, CFG_CASE, SWAP_MUST, "frame after the new commit");
   endtask
@@ -1602,7 +1668,7 @@ module wrp_tb;
     int polls;
     int ignored;
     int first_taken;
-    logic [5:0] ignored_status;
+    logic [6:0] ignored_status;
 
     power_on();
     load_script();
@@ -1661,7 +1727,7 @@ module wrp_tb;
       check_status(STATUS_PENDING, 0, "after the frame");
       active = fresh;
     end
-    check_core_status(core_status_after(0, 0), 6'h3F, "after the sweep");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the sweep");
     $display("commit_core: %0d reset positions, each with a later and a first-cycle frame start", SWEEP_CYCLES);
 
     // Frame start soon after a dropped one, with a commit that waited for the dropped start's copy.
@@ -1716,7 +1782,7 @@ module wrp_tb;
       end else begin
         ignored++;
         $display("cycle %0d: frame start %0d cycles after the commit ignored", cycle, delay);
-        check_core_status(ignored_status, 6'b101001, "after a frame start during the copy of a dropped one");
+        check_core_status(ignored_status, 7'b0101001, "after a frame start during the copy of a dropped one");
         frame_open = 0;
         swap_window = 0;
         check_status(STATUS_PENDING, 1, "after a frame start during the copy of a dropped one");
@@ -1805,7 +1871,7 @@ module wrp_tb;
       end
       active = fresh;
     end
-    check_core_status(core_status_after(0, 0), 6'h3F, "after the sweeps");
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the sweeps");
     $display("commit_ahb: %0d of %0d racing commits taken by their frame", used_before, RACE_STEPS);
   endtask
 
