@@ -2,7 +2,7 @@
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model model-check cases-check lint xcheck xcheck-selftest bench-signoff early ci signoff help
+.PHONY: all model model-check cases-check lint xcheck xcheck-selftest stall-mutants stall-mutants-selftest bench-signoff early ci signoff help
 
 all: place
 
@@ -39,6 +39,13 @@ xcheck:
 
 xcheck-selftest:
 	tests/checks/xcheck_selftest.sh
+
+# Mutants of the stream stall flag, each of which the bench must catch
+stall-mutants:
+	tests/checks/stall_mutants.sh
+
+stall-mutants-selftest:
+	tests/checks/stall_mutants_selftest.sh
 
 # Sign-off checks that need only the sources
 bench-signoff:

@@ -331,6 +331,51 @@ back-pressure, and 6 of 20 seeds failed that run. The fault no longer shows in a
 further seeds of the ``negx``, ``gaze``, ``origins`` and back-pressure runs. ``+seed=4`` stays
 in the ``negx`` run.
 
+Stream stall mutants
+--------------------
+
+The sign-off command draws its mutants at random over the whole RTL, so it may never place one
+in the stream stall flag. ``make stall-mutants`` (``tests/checks/stall_mutants.sh``) therefore
+applies its own mutants of that logic, one at a time, to a copy of the RTL under
+``build/stall_mutants``. It builds the bench with Verilator for each copy and runs the workload
+and back-pressure runs. It fails when the unmutated copy fails a run, when a mutant passes both
+runs, and when a mutant's substitution does not change exactly one line. A run that hangs is
+stopped after 120 s and counts as caught. ``make stall-mutants-selftest`` gives it a substitution
+that matches no line and a mutant that cannot change any output (the set condition also
+excludes a frame start, which clears the flag first anyway), and passes only if the check fails
+on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - ``never_set``
+     - the flag is never set
+     - back-pressure, after the first frame
+   * - ``kept_at_take``
+     - a frame start that the core takes does not clear the flag
+     - back-pressure, in the frame without back-pressure
+   * - ``kept_at_reset``
+     - a core reset does not clear the flag
+     - back-pressure, after the core reset
+   * - ``ready_inverted``
+     - the flag is set by ``tvalid`` with ``tready`` high
+     - workload, after the frame
+   * - ``valid_alone``
+     - the flag is set by ``tvalid`` alone
+     - workload, after the frame
+   * - ``level_not_flag``
+     - bit 6 shows the present stall instead of the flag
+     - back-pressure, after the first frame
+   * - ``read_as_zero``
+     - the AHB read multiplexer returns 0 in bit 6
+     - back-pressure, after the first frame
+
+All seven were caught, and the run took 4.5 minutes with four build jobs. The check is not part
+of ``make ci``, since each mutant needs its own bench build.
+
 Known misses
 ------------
 
