@@ -59,7 +59,7 @@ module wrp (
     wire         copy_busy;
     wire         copy_grant;
     wire         core_in_reset;
-    wire [5:0]   core_status_sync;
+    wire [6:0]   core_status_sync;
     wire         mesh_request;
     wire         mesh_request_we;
     wire [7:0]   mesh_request_addr;
@@ -70,7 +70,7 @@ module wrp (
     wire         copy_start;
     wire         copy_end;
     wire         copy_apply;
-    wire [5:0]   core_status;
+    wire [6:0]   core_status;
 
     // active configuration
     wire         frame_go;
@@ -258,6 +258,8 @@ module wrp (
         .box_overflow     (box_overflow),
         .axi_error        (axi_error),
         .frame_done       (frame_done),
+        .stream_valid     (m_axis_tvalid),
+        .stream_ready     (m_axis_tready),
         .frame_go         (frame_go),
         .frame_eye        (frame_eye),
         .cfg_tiles_x      (cfg_tiles_x),

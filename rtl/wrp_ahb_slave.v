@@ -30,7 +30,7 @@ module wrp_ahb_slave (
     input  wire         copy_busy,
     input  wire         copy_grant,
     input  wire         core_in_reset,
-    input  wire [5:0]   core_status_sync,
+    input  wire [6:0]   core_status_sync,
 
     // mesh access
     output wire         mesh_request,
@@ -410,7 +410,7 @@ module wrp_ahb_slave (
     always @(*) begin
         case (dp_word)
             WORD_STATUS:             register_data = {29'd0, copy_busy, core_in_reset, pending};
-            WORD_CORE_STATUS:        register_data = {26'd0, core_status_sync};
+            WORD_CORE_STATUS:        register_data = {25'd0, core_status_sync};
             WORD_FRAME:              register_data = {18'd0, tiles_y, 2'd0, tiles_x};
             WORD_AXI:                register_data = {25'd0, arprot, arcache};
             WORD_PLANE_SIZE:         register_data = {4'd0, plane_height[11:0], 4'd0, plane_width[11:0]};

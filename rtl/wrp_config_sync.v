@@ -17,7 +17,7 @@ module wrp_config_sync (
     output wire         copy_busy,
     output wire         copy_grant,
     output wire         core_in_reset,
-    output wire [5:0]   core_status_sync,
+    output wire [6:0]   core_status_sync,
     input  wire         mesh_request,
     input  wire         mesh_we,
     input  wire [7:0]   mesh_addr,
@@ -30,7 +30,7 @@ module wrp_config_sync (
     input  wire         copy_start,
     output wire         copy_end,
     output wire         copy_apply,
-    input  wire [5:0]   core_status,
+    input  wire [6:0]   core_status,
 
     // core side, to and from the scheduler
     output wire         macc_start,
@@ -77,7 +77,7 @@ module wrp_config_sync (
         .q     (ahb_in_reset)
     );
 
-    wrp_sync #(.WIDTH(6)) u_status_sync (
+    wrp_sync #(.WIDTH(7)) u_status_sync (
         .clk   (hclk),
         .rst_n (1'b1),
         .d     (core_status),

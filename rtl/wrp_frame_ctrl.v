@@ -19,12 +19,16 @@ module wrp_frame_ctrl (
     output wire         copy_start,
     input  wire         copy_end,
     input  wire         copy_apply,
-    output wire [5:0]   core_status,
+    output wire [6:0]   core_status,
 
     // frame events from the datapath
     input  wire         box_overflow,
     input  wire         axi_error,
     input  wire         frame_done,
+
+    // stream handshake
+    input  wire         stream_valid,
+    input  wire         stream_ready,
 
     // active configuration of the running frame
     output reg          frame_go,
@@ -50,6 +54,7 @@ module wrp_frame_ctrl (
     reg axi_error_flag;
     reg overrun_flag;
     reg box_overflow_flag;
+    reg stream_stall_flag;
 
     wire take = sb_frame_start & ~frame_busy;
     wire drop = copy_end & ~copy_apply & ~config_valid;
@@ -83,6 +88,7 @@ module wrp_frame_ctrl (
             axi_error_flag <= 1'b0;
             overrun_flag <= 1'b0;
             box_overflow_flag <= 1'b0;
+            stream_stall_flag <= 1'b0;
         end else begin
             if (axi_error) begin
                 axi_error_flag <= 1'b1;
@@ -93,10 +99,13 @@ module wrp_frame_ctrl (
             if (box_overflow) begin
                 box_overflow_flag <= 1'b1;
             end
+            if (stream_valid && !stream_ready) begin
+                stream_stall_flag <= 1'b1;
+            end
         end
     end
 
-    assign core_status = {config_valid, box_overflow_flag, overrun_flag, axi_error_flag, frame_eye, frame_busy};
+    assign core_status = {stream_stall_flag, config_valid, box_overflow_flag, overrun_flag, axi_error_flag, frame_eye, frame_busy};
 
     // Active configuration
     // The gate never opens for reset, and the copy is held off in the edge that starts a reset.
