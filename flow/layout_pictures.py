@@ -64,7 +64,8 @@ def parse_item(text):
 
 
 def read_dump(path):
-    design = {"macros": [], "cells": [], "pins": [], "nets": [], "wires": []}
+    design = {"macros": [], "cells": [], "pins": [], "nets": [], "wires": [],
+              "eco_wires": [], "eco_cells": set(), "eco_touched": set()}
     for line in open(path):
         fields = line.split()
         kind = fields[0]
@@ -83,6 +84,12 @@ def read_dump(path):
             design["nets"].append((parse_item(driver), [parse_item(load) for load in loads]))
         elif kind == "wire":
             design["wires"].append((fields[1], fields[2], tuple(float(value) for value in fields[3:7])))
+        elif kind == "eco_wire":
+            design["eco_wires"].append((fields[1], fields[2], tuple(float(value) for value in fields[3:7])))
+        elif kind == "eco_cell":
+            design["eco_cells"].add(fields[1])
+        elif kind == "eco_touched":
+            design["eco_touched"].add(fields[1])
     if not design["cells"]:
         fail(f"{path}: no cells")
     return design
@@ -603,15 +610,101 @@ def clock_picture(design, path):
     canvas.render(path, design["core"])
 
 
+def eco_picture(design, path):
+    die = design["die"]
+    canvas = Canvas(picture_area(die), IMAGE_WIDTH)
+    draw_outlines(canvas, design, 0x909090)
+
+    logic = canvas.layer(0xe6e6e6)
+    free = canvas.layer(0x9e9e9e)
+    used = canvas.layer(0xd62728, 0x000000)
+    touched = canvas.layer(0xff7f0e, 0x000000)
+    wires = canvas.layer(0x1f77b4)
+    ring = canvas.layer(0xffffff, 0x606060, hollow=True)
+    used_ring = canvas.layer(0xffffff, 0xd62728, hollow=True, line=2)
+    macro_layer = canvas.layer(0xffffff, 0xa0a0a0, hollow=True)
+    label_background = canvas.layer(0xffffff, 0x000000)
+    canvas.text_layer = canvas.layer(0xffffff)
+
+    for cell in design["cells"]:
+        if cell["unit"] != "spare":
+            canvas.box(logic, *cell["box"])
+    groups = {}
+    used_groups = set()
+    counts = Counter()
+    for cell in design["cells"]:
+        if cell["unit"] != "spare":
+            continue
+        group = cell["name"].split("_")[1]
+        x0, y0, x1, y1 = cell["box"]
+        old = groups.get(group, (x0, y0, x1, y1))
+        groups[group] = (min(x0, old[0]), min(y0, old[1]), max(x1, old[2]), max(y1, old[3]))
+        if cell["name"] in design["eco_cells"]:
+            used_groups.add(group)
+            counts["used"] += 1
+        elif not cell["master"].startswith("TIELO"):
+            counts["free"] += 1
+    for group, (x0, y0, x1, y1) in groups.items():
+        canvas.box(used_ring if group in used_groups else ring, x0 - 1.5, y0 - 1.5, x1 + 1.5, y1 + 1.5)
+    length = 0.0
+    for _, _, box in design["eco_wires"]:
+        canvas.box(wires, *box)
+        length += max(box[2] - box[0], box[3] - box[1])
+
+    # Cells are drawn as markers of about 1.2 um, so that each can be seen.
+    for cell in design["cells"]:
+        layer = None
+        if cell["name"] in design["eco_cells"]:
+            layer = used
+        elif cell["name"] in design["eco_touched"]:
+            layer = touched
+        elif cell["unit"] == "spare" and not cell["master"].startswith("TIELO"):
+            canvas.box(free, *cell["box"])
+        if layer is not None:
+            x = (cell["box"][0] + cell["box"][2]) / 2
+            y = (cell["box"][1] + cell["box"][3]) / 2
+            canvas.box(layer, x - 0.6, y - 0.6, x + 0.6, y + 0.6)
+    for group in sorted(used_groups):
+        x0, y0, x1, y1 = groups[group]
+        label = f"spare_{group}"
+        width, height = canvas.text_size(label)
+        canvas.box(label_background, x1 + 2.0, y0 - height / 2, x1 + 2.6 + width, y0 + height / 2)
+        canvas.text(canvas.text_layer, x1 + 2.3, y0, label, "left", "center")
+
+    draw_macros(canvas, design, macro_layer)
+    draw_pins(canvas, design)
+    canvas.text(canvas.text_layer, die[0], die[3] + 6.5,
+                "wrp, metal ECO: the change list's wires over the spare groups, fill, decap and tap cells hidden.",
+                "left", "bottom")
+    missing = design["eco_cells"] - {cell["name"] for cell in design["cells"]}
+    if missing:
+        fail(f"change list cells not in the layout: {' '.join(sorted(missing))}")
+    print(f"eco: {counts['used']} spare cells used in {len(used_groups)} groups, {counts['free']} left, "
+          f"{len(design['eco_touched'])} other cells reconnected, {length:.0f} um of new wire")
+    rows = [
+        (used, f"spare cells used: {counts['used']}, in {len(used_groups)} groups (ringed in red)"),
+        (free, f"spare cells left: {counts['free']}, in {len(groups)} groups"),
+        (touched, f"cells of the design reconnected: {len(design['eco_touched'])}"),
+        (wires, f"wires of the change list's nets: {length:.0f} um"),
+        (None, "Changed cells are drawn as markers larger than the cells."),
+    ]
+    draw_legend(canvas, [rows], die[0] - 20.0, die[1] - 10.5, 106.0)
+    canvas.render(path, design["core"])
+
+
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: layout_pictures.py DUMP UNITS.png CLOCK.png")
+    if len(sys.argv) not in (4, 5):
+        fail("usage: layout_pictures.py DUMP UNITS.png CLOCK.png [ECO.png]")
     design = read_dump(sys.argv[1])
     assign_units(design["cells"], design["nets"], design["macros"])
     statistics = unit_statistics(design["cells"])
     print_statistics(statistics)
     units_picture(design, statistics, sys.argv[2])
     clock_picture(design, sys.argv[3])
+    if len(sys.argv) == 5:
+        if not design["eco_wires"]:
+            fail("no change list wires in the dump")
+        eco_picture(design, sys.argv[4])
 
 
 if __name__ == "__main__":

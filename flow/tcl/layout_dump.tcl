@@ -167,4 +167,42 @@ foreach {name clock} [array get net_clock] {
 }
 utl::info FLW 983 "[array size net_clock] clock nets, $wire_count wire shapes"
 
+# Routed wires of the nets that a metal ECO's change list names
+if {[info exists ::env(FLOW_LAYOUT_ECO_CHANGES)] && $::env(FLOW_LAYOUT_ECO_CHANGES) ne ""} {
+    set eco_nets {}
+    set changes [open $::env(FLOW_LAYOUT_ECO_CHANGES)]
+    while {[gets $changes line] >= 0} {
+        set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
+        if {[lindex $words 0] eq "net" || [lindex $words 0] eq "connect"} {
+            dict set eco_nets [lindex $words end] 1
+        }
+        if {[lindex $words 0] eq "connect" && [string match spare_* [lindex $words 1]]} {
+            puts $out "eco_cell [lindex $words 1]"
+        } elseif {[lindex $words 0] eq "connect"} {
+            puts $out "eco_touched [lindex $words 1]"
+        }
+    }
+    close $changes
+    set eco_count 0
+    foreach name [dict keys $eco_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            utl::error FLW 984 "change list net $name has no routed wire"
+        }
+        set walker [odb::new_dbWirePathItr]
+        $walker begin [$net getWire]
+        while {[$walker getNextPath $path]} {
+            while {[$walker getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {![$shape isVia]} {
+                    puts $out "eco_wire $name [[$shape getTechLayer] getName] [box_um $shape]"
+                    incr eco_count
+                }
+            }
+        }
+        odb::delete_dbWirePathItr $walker
+    }
+    utl::info FLW 985 "[dict size $eco_nets] change list nets, $eco_count wire shapes"
+}
+
 close $out

@@ -63,11 +63,16 @@ if {![llength $changes]} {
     utl::error FLW 953 "the change list holds no connection"
 }
 
-# Global routing of the whole design, kept for the incremental pass
-source $::env(WRP_TCL)/grt_pre.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental -allow_congestion
+# Global routing of the whole design, kept for the incremental pass. With
+# WRP_ECO_DRY_RUN=1 the script only reports the new pins' slack on placement
+# estimates and stops.
+set dry_run [expr {[info exists ::env(WRP_ECO_DRY_RUN)] && $::env(WRP_ECO_DRY_RUN) eq "1"}]
+if {!$dry_run} {
+    source $::env(WRP_TCL)/grt_pre.tcl
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    global_route -start_incremental -allow_congestion
+}
 
 # Connections
 set touched {}
@@ -142,6 +147,11 @@ foreach name [dict keys $touched] {
                 [get_full_name $pin] $name $slack_max $slack_min]
         }
     }
+}
+
+if {$dry_run} {
+    utl::info FLW 963 "dry run: nothing routed or written"
+    exit
 }
 
 # Touched nets lose their wires and are routed again
