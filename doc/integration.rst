@@ -614,6 +614,62 @@ frame takes 35,050 cycles (35.05 us), so both eyes take 70.1 us. The NoC must re
 at one 256-bit beat a cycle for this rate, and the compositor must take a 128-bit beat whenever
 one is offered.
 
+Spare cells and metal ECO
+-------------------------
+
+From release 1.2 the base layers carry 50 groups of spare cells (specification, Spare cells),
+so a late logic fix needs new metal and via masks only. The groups stand on an 11 x 6 grid
+between the macros, none in a bank channel or a macro halo. Their names give the group and the
+cell (``spare_g17_buf_0`` is group 17's BUFx8). Until an ECO uses a spare, all its inputs sit
+on its group's TIELO net and its outputs are open. The groups are FIRM and dont_touch, so no
+later step of the flow moves, sizes or swaps them.
+
+A fix is applied as follows.
+
+1. Change the RTL, and synthesize it (``make synth``) to see which registers and gates the
+   change needs. Write the logic in the kit's cells with the mix of one group in mind. A
+   spare register is an SDFHx1 with only QN, so its true output needs one of the group's
+   inverters, and a synchronous reset or clear goes into the logic in front of D as in the
+   rest of the design.
+2. Find the nets to tap and the spares near them with ``flow/tcl/spare_query.tcl`` on the
+   signed database (``WRP_QUERY_ODB``, with ``WRP_QUERY_NETS`` or ``WRP_QUERY_INSTS``). It
+   lists the drivers and loads of the named nets, the spare groups nearest their centre with
+   the cells still free in each, and the nearest leaf net of each register tree. Tap a port's
+   signal behind its input buffer or ahead of its output buffer, never on the port's own net.
+   Hang a spare flop's clock pin on the nearest leaf net of its clock (a net
+   ``clknet_*leaf*_core_clk_regs`` or ``clknet_*leaf*_hclk_regs``), and put the stages of a
+   synchronizer on the same leaf. A new net longer than about 60 um gets a spare BUFx8 every
+   50 to 60 um.
+3. Write the change list (``flow/eco/NAME.txt``), one connection change a line:
+
+   .. code-block:: text
+
+      net eco_tready_n                        # a new net
+      connect spare_g41_inv_0 A net884        # the pin leaves its net and joins net884
+      connect spare_g41_inv_0 Y eco_tready_n
+
+   Names are those of the database, with its escapes (``stage1_reg\[6\]``). A spare's input
+   leaves its tie net, and an existing gate's input may move to a new net. Nothing else can
+   be written, so no cell can be added, removed, moved or resized.
+4. Run the metal stage (``make metal``). ``flow/tcl/metal_eco.tcl`` copies the signed database
+   into the ``metal`` flow variant, globally routes the whole block to start an incremental
+   pass, applies the list, prints each new input's setup and hold slack on placement
+   estimates, removes the wires of every touched net, finishes the incremental global route
+   and runs the detailed router. It stops if a cell was added, removed, moved, resized or
+   swapped. The stock final report and GDS steps then write the new SPEF, netlist and GDS.
+5. Run ``make signoff``. Sign-off's ``frozen`` check compares the ECO's database with the
+   release it started from and passes only if the cells, fill included, are the same cells in
+   the same places (base layers), and the ports, their pin shapes and their order on each edge
+   and the outline are unchanged. ``equiv`` compares the ECO's netlist with the netlist
+   synthesized from the new RTL. ``make frozen-selftest`` moves one used spare cell by a site
+   and must see ``frozen`` fail.
+
+``frozen`` proves that the base layers are unchanged, so the masks below M1 can be reused. It
+does not prove that the metal change is the one in the change list (``equiv``, the bench at
+gate level and the timing checks do that), and it does not limit how many nets the router
+moved. The detailed router may reroute neighbours of the touched nets, so every metal and via
+mask can change.
+
 Estimates
 ---------
 

@@ -23,7 +23,7 @@ FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/wrp/eco
 # make builds release 1.2's database from that release's own files, extracted
 # from git into a tree of its own with its own build folder.
 FLOW_BASE_RELEASE := 1.2
-FLOW_BASE_COMMIT  := cfdbc7cb3f01697e0fb5d42a7232530c53302b71
+FLOW_BASE_COMMIT  := 20dd7121db0d03366b536f6e4952120829f6db9b
 FLOW_BASE_TREE    := $(CURDIR)/build/release-$(FLOW_BASE_RELEASE)
 FLOW_BASE_SIGNED  := $(FLOW_BASE_TREE)/build/flow/results/asap7/wrp/eco
 FLOW_BASE_STAMPS  := $(FLOW_BASE_TREE)/build/flow/stamps
