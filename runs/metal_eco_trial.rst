@@ -28,3 +28,9 @@ took the new synchronizer under the status entry (7 crossings, 6 before). Setup 
 SS and hold +5.9 ps at FF, as on the database it started from. The other checks, the frozen
 self-test, the pictures and the views were not run, and the change list must be written again
 on release 1.2's signed database, whose clock leaves and net names may differ.
+
+The trial's ``6_final.def`` holds 129,702 patch shapes (``RECT`` entries of the nets; the
+sixth pass's final stage wrote 129,690), and its GDS merge joined no path. Release 1.2's first
+release run lost all but 589 of them when its timing ECO extracted the design in the same
+session before writing its database (main, ``runs/seventh_pass.rst``): ``metal_eco.tcl``
+writes its database without extracting, and the final report extracts only after writing.

@@ -8,6 +8,11 @@
 #   connect INSTANCE PIN NET  the pin leaves its net and joins NET
 #
 # '#' starts a comment. Names are written as in the database, without escapes.
+#
+# Nothing here extracts parasitics: extract_parasitics rewrites every net's
+# wire without the router's patch shapes, so a database written after it
+# loses them (release 1.2's first release run). The final report extracts
+# after it has written the database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
