@@ -23,7 +23,7 @@ FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/wrp/eco
 # make builds release 1.2's database from that release's own files, extracted
 # from git into a tree of its own with its own build folder.
 FLOW_BASE_RELEASE := 1.2
-FLOW_BASE_COMMIT  := 20dd7121db0d03366b536f6e4952120829f6db9b
+FLOW_BASE_COMMIT  := 32e59183fbdf040d3b3007a5338d96fa3a49296f
 FLOW_BASE_TREE    := $(CURDIR)/build/release-$(FLOW_BASE_RELEASE)
 FLOW_BASE_SIGNED  := $(FLOW_BASE_TREE)/build/flow/results/asap7/wrp/eco
 FLOW_BASE_STAMPS  := $(FLOW_BASE_TREE)/build/flow/stamps
@@ -167,6 +167,14 @@ $(FLOW_BASE_TREE)/release.commit: flow-force
 $(FLOW_BASE_STAMPS)/eco.done: $(FLOW_BASE_TREE)/release.commit
 	$(MAKE) --no-print-directory -C $(FLOW_BASE_TREE) eco
 
+# The outline was fixed at RTL freeze on release 1.2's synthesized netlist, and
+# a metal-only release keeps it, so the starting utilization is judged on that
+# netlist. The new RTL's own synthesized area is printed beside it.
+FLOW_SIZING_SYNTH := $(FLOW_BASE_TREE)/build/flow/results/asap7/wrp/base/1_synth.odb
+
+$(FLOW_BASE_STAMPS)/synth.done: $(FLOW_BASE_TREE)/release.commit
+	$(MAKE) --no-print-directory -C $(FLOW_BASE_TREE) synth
+
 # Metal-only ECO on release 1.2's signed database
 $(FLOW_STAMPS)/metal.done: $(FLOW_STAMPS)/metal.key $(FLOW_BASE_STAMPS)/eco.done
 	rm -rf $(FLOW_METAL_RESULTS)
@@ -237,17 +245,19 @@ runs/corner_grt_density.png: $(FLOW_STAMPS)/route.done flow/tcl/heat.tcl
 
 # Floorplan and scan targets on the placed design, and the same check on a
 # damaged copy in memory, which must fail
-FLOW_CHECK = WRP_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb WRP_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+FLOW_CHECK = WRP_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb WRP_SYNTH_ODB=$(FLOW_SIZING_SYNTH) \
+	WRP_RTL_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
 	openroad -no_init -no_splash -exit -threads $(FLOW_CORES) tests/checks/floorplan_check.tcl
 
-floorplan-check: $(FLOW_STAMPS)/place.done
+floorplan-check: $(FLOW_STAMPS)/place.done $(FLOW_BASE_STAMPS)/synth.done
 	WRP_FLOW_CONFIG=flow/config.mk $(FLOW_CHECK) > $(FLOW_LOGS)/floorplan_check.log 2>&1; \
 		status=$$?; grep -E '^(ok|FAIL|note|FLOORPLAN)' $(FLOW_LOGS)/floorplan_check.log; exit $$status
 
 # The same targets on the final database, with the Vt mix after repair
-targets-check: $(FLOW_SIGNED_DONE) $(FLOW_STAMPS)/synth.done
+targets-check: $(FLOW_SIGNED_DONE) $(FLOW_STAMPS)/synth.done $(FLOW_BASE_STAMPS)/synth.done
 	WRP_SPARES_IN_USE=$$(grep -o '^connect spare_[^ ]*' $(FLOW_METAL_CHANGES) | sort -u | wc -l) \
-	WRP_FLOW_CONFIG=flow/config.mk WRP_PLACED_ODB=$(FLOW_SIGNED) WRP_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+	WRP_FLOW_CONFIG=flow/config.mk WRP_PLACED_ODB=$(FLOW_SIGNED) WRP_SYNTH_ODB=$(FLOW_SIZING_SYNTH) \
+	WRP_RTL_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
 		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) tests/checks/floorplan_check.tcl \
 		> $(FLOW_LOGS)/targets_check.log 2>&1; \
 		status=$$?; grep -E '^(ok|FAIL|note|FLOORPLAN)' $(FLOW_LOGS)/targets_check.log; exit $$status
@@ -259,7 +269,7 @@ scan-shift: $(FLOW_SIGNED_DONE)
 scan-shift-selftest: $(FLOW_SIGNED_DONE)
 	tests/checks/scan_shift_selftest.sh $(FLOW_SIGNED)
 
-floorplan-check-bad: $(FLOW_STAMPS)/place.done
+floorplan-check-bad: $(FLOW_STAMPS)/place.done $(FLOW_BASE_STAMPS)/synth.done
 	WRP_FLOW_CONFIG=tests/cases/floorplan_bad/config.mk WRP_CHECK_EDIT=tests/cases/floorplan_bad/edit.tcl \
 		$(FLOW_CHECK) > $(FLOW_LOGS)/floorplan_check_bad.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|FLOORPLAN)' $(FLOW_LOGS)/floorplan_check_bad.log; \
