@@ -157,8 +157,13 @@ def assign_units(cells, nets, macros):
         if isinstance(driver, int):
             loads_of[driver].extend(loads)
 
+    # Spare cells are a group by name only: a cell of the design that a metal
+    # ECO made drive spare cells stays in its own unit, so spares count as no
+    # load and cast no vote.
     def load_share(item):
         if isinstance(item, int):
+            if labels[item] == "spare":
+                return None
             if labels[item] is not None:
                 return {labels[item]: 1.0}
             return share.get(item)
@@ -217,7 +222,7 @@ def assign_units(cells, nets, macros):
         for index, others in neighbours.items():
             if labels[index] is not None:
                 continue
-            votes = Counter(labels[other] for other in others if labels[other] is not None)
+            votes = Counter(labels[other] for other in others if labels[other] not in (None, "spare"))
             if votes:
                 labels[index] = decide(votes)
                 changed = labels[index] is not None or changed
@@ -627,13 +632,13 @@ def eco_picture(design, path):
     canvas.text_layer = canvas.layer(0xffffff)
 
     for cell in design["cells"]:
-        if cell["unit"] != "spare":
+        if not cell["name"].startswith("spare_g"):
             canvas.box(logic, *cell["box"])
     groups = {}
     used_groups = set()
     counts = Counter()
     for cell in design["cells"]:
-        if cell["unit"] != "spare":
+        if not cell["name"].startswith("spare_g"):
             continue
         group = cell["name"].split("_")[1]
         x0, y0, x1, y1 = cell["box"]
@@ -658,7 +663,7 @@ def eco_picture(design, path):
             layer = used
         elif cell["name"] in design["eco_touched"]:
             layer = touched
-        elif cell["unit"] == "spare" and not cell["master"].startswith("TIELO"):
+        elif cell["name"].startswith("spare_g") and not cell["master"].startswith("TIELO"):
             canvas.box(free, *cell["box"])
         if layer is not None:
             x = (cell["box"][0] + cell["box"][2]) / 2
@@ -681,6 +686,28 @@ def eco_picture(design, path):
         fail(f"change list cells not in the layout: {' '.join(sorted(missing))}")
     print(f"eco: {counts['used']} spare cells used in {len(used_groups)} groups, {counts['free']} left, "
           f"{len(design['eco_touched'])} other cells reconnected, {length:.0f} um of new wire")
+    # Spares used and left by region: the west third (mesh RAM, read master,
+    # AHB), the bank columns, the east third (lanes, packer), each split into
+    # the north and south halves of the die
+    banks = [box for name, master, box in design["macros"] if master == "fakeregfile_128x64"]
+    bank_west = min(box[0] for box in banks)
+    bank_east = max(box[2] for box in banks)
+    middle = (die[1] + die[3]) / 2
+    region_of = {}
+    for group, (x0, y0, x1, y1) in groups.items():
+        x = (x0 + x1) / 2
+        column = "west" if x < bank_west else "east" if x > bank_east else "banks"
+        region_of[group] = f"{'north' if (y0 + y1) / 2 >= middle else 'south'} {column}"
+    regions = Counter()
+    for cell in design["cells"]:
+        if not cell["name"].startswith("spare_g") or cell["master"].startswith("TIELO"):
+            continue
+        region = region_of[cell["name"].split("_")[1]]
+        regions[region, "used" if cell["name"] in design["eco_cells"] else "left"] += 1
+    print("eco: spares by region (west of the banks, between them, east of them; north and south halves)")
+    for region in sorted(set(region_of.values())):
+        group_count = sum(1 for value in region_of.values() if value == region)
+        print(f"eco:   {region:12s} {group_count:3d} groups {regions[region, 'used']:4d} used {regions[region, 'left']:4d} left")
     rows = [
         (used, f"spare cells used: {counts['used']}, in {len(used_groups)} groups (ringed in red)"),
         (free, f"spare cells left: {counts['free']}, in {len(groups)} groups"),
