@@ -675,3 +675,16 @@ leakage, 0.010 mW for all 850 cells on the sixth full pass.
 
 The integration notes (Spare cells and metal ECO) describe how a fix picks its spares and is
 applied.
+
+Release history
+---------------
+
+* 1.0: the block as specified above, without the clock gates of the macro pins and without
+  spare cells. 1.0.1: the same database with new timing models (late and early per corner).
+* 1.1: every SRAM macro clock pin gated by its enable (Power); function, clock and outline
+  unchanged.
+* 1.2: the spare cells of the section above in the base layers; function, clock and outline
+  unchanged.
+* 1.2.1: ``CORE_STATUS[6]`` ``STREAM_STALL`` (Stream; interface specification, Registers),
+  built from 14 spare cells of release 1.2 by a metal-only change: the base layers, ports,
+  pins and outline are release 1.2's.
