@@ -331,6 +331,11 @@ back-pressure, and 6 of 20 seeds failed that run. The fault no longer shows in a
 further seeds of the ``negx``, ``gaze``, ``origins`` and back-pressure runs. ``+seed=4`` stays
 in the ``negx`` run.
 
+Release 1.2.1's release run (runs/metal_eco_release.rst) ran this bench, with its
+``STREAM_STALL`` checks, on the RTL (``bench``, 16 of 16 items), and at gate level on the
+netlist synthesized from the new RTL and on the metal ECO's final netlist, each run from four
+initial states (``gatesim``, 24 of 24 items).
+
 Stream stall mutants
 --------------------
 
@@ -373,7 +378,9 @@ on both.
      - the AHB read multiplexer returns 0 in bit 6
      - back-pressure, after the first frame
 
-All seven were caught, and the run took 4.5 minutes with four build jobs. The check is not part
+All seven were caught, and the run took 4.5 minutes with four build jobs. The same run on main
+after release 1.2.1's merge (2c139ce's RTL and bench) caught all seven again, and the
+self-test failed on both bad inputs as it must. The check is not part
 of ``make ci``, since each mutant needs its own bench build.
 
 Known misses

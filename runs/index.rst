@@ -189,9 +189,20 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - passes
      - 10,433 (signoff)
      - :doc:`eighth_pass`
+   * - release run of 1.2.1: metal-only ECO (STREAM_STALL from 14 spares) on release 1.2's database
+     - 2317952 (make signoff), record and release run at ebd6f66
+     - metal ECO; signoff run in both modes; ``--release``: SIGNOFF PASS, release true (frozen against release 1.2 passes)
+     - +21.9 (signoff, SS, func)
+     - 0
+     - +9.8 (signoff, FF)
+     - incremental; 0 detailed-route markers after five passes
+     - passes
+     - 10,433 (signoff)
+     - :doc:`metal_eco_release`
 
 Four records cover work on a signed database that ran no stage of the flow:
 :doc:`timing_models` (the late and early Liberty models of release 1.0.1),
 :doc:`layout_pictures` (the pictures without fill), :doc:`hold_buffers` (release 1.0's hold
 buffers by cause) and :doc:`power_by_unit` (power by unit and class). :doc:`read_enable`
-counts the bank reads that the window needs on the bench's runs.
+counts the bank reads that the window needs on the bench's runs. :doc:`metal_eco_trial` is release 1.2.1's metal
+ECO tried on the sixth pass's database, before release 1.2 was signed.

@@ -54,12 +54,39 @@ Its sign-off run (``build/signoff/full``) failed only the record, since the figu
            fail synth_cells: 70208, recorded as 71915 (within 1.44e+03)
    SIGNOFF FAIL wrp (not signed off): 29 passed; failed: record
 
-Both moves come from the change: the new synchronizer's two stages add two excepted endpoints,
+``gatesim`` ran the new bench, with its ``STREAM_STALL`` checks, on the netlist synthesized
+from the new RTL and on the ECO's final netlist, twelve runs each from four initial states
+(24 of 24 items). Both record moves come from the change: the new synchronizer's two stages add two excepted endpoints,
 and ``synth_cells`` counts the netlist synthesized from the new RTL, which ABC mapped with 1,707
 fewer cells (12,472 um2 against 12,665) for a change of three registers and a few gates. The
 laid-out cells are release 1.2's. A second run with ``--record`` (``build/signoff/record``, 03:37 to 03:55, SIGNOFF PASS, 29
 passed) wrote these figures into ``runs/signoff.csv``, which the commit that the release run
-reads carries.
+reads carries (ebd6f66).
+
+Release run
+-----------
+
+The clone was brought to ebd6f66 (the record, the pictures and this file on top of 2317952,
+with e6be014's picture script, whose pictures ``make flow-pictures`` had drawn again in the
+clone), and ``signoff run signoff/wrp.toml -j 8 --release --out build/signoff/release`` ran
+from 03:56 to 04:16 on the same database:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 250 s
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_cycles=35050 bench_pixels_per_lane_cycle=0.9349 synth_cells=70208 die_area_um2=23441
+            core_area_um2=22771 cell_area_um2=10433 wire_length_um=5.5215e+05 power_mw=59.225 period_ns=1
+            setup_slack_ns=0.021933 hold_slack_ns=0.009838 timed_endpoints=39450 exceptions=22
+            excepted_endpoints=2728 max_delays_ns=3 standard_cell_power_mw=22.401
+   SIGNOFF PASS wrp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its ``report.json`` reads verdict PASS and release true, and ``frozen`` 0 changes in
+``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` against release 1.2's
+``eco/6_final.odb``. Release 1.2.1 is ebd6f66.
+
+Against release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +118,38 @@ reads carries.
    * - registers (equiv); clock pins
      - 9,338; 9,330
      - 9,341; 9,333
+   * - stepper loop setup at SS, TT, FF (``make loop-corners``)
+     - +54.1, +320.5, +471.2 ps
+     - +53.7, +320.3, +470.9 ps
+   * - stepper loop hold at SS, TT, FF
+     - +65.3, +44.2, +31.7 ps
+     - +64.9, +43.9, +31.5 ps
    * - spare cells used; left
      - 0; 800 (and 50 TIELO)
      - 14 in 6 groups; 786
+
+New paths
+---------
+
+The new registers' inputs and the new read-mux term, timed on sign-off's extraction of the ECO
+with sign-off's libraries, SDC and on-chip variation, one corner a session (an ad hoc OpenSTA
+session that reads the files of ``build/signoff/full``; the script is not committed). Sign-off's
+own ``slack``, ``corners`` and ``electrical`` checks cover these paths among all others.
+
+.. code-block:: text
+
+   corner  endpoint                          setup (ps)  hold (ps)
+   SS      spare_g01_dff_0/D (the flag)          +49.3      +69.7   worst setup from sb_frame_start, the clear term the error flags share
+   FF      spare_g01_dff_0/D                    +255.4      +30.0
+   SS      spare_g09_dff_0/D (first stage)      +843.0      -       core_clk to hclk, not timed for hold
+   FF      spare_g09_dff_0/D                    +923.1      -
+   SS      spare_g09_dff_1/D (second stage)    +2303.5      +67.4
+   FF      spare_g09_dff_1/D                   +2364.0      +27.5
+   SS      through _106295_/A2 to ahb_hrdata[6] +521.2     +211.2
+   FF      through _106295_/A2 to ahb_hrdata[6] +983.3     +105.6
+
+The worst slew on an input of the new nets is 73.6 ps at SS (``spare_g09_dff_0/D``, the flag's
+net from group 1 to group 9, driven by an INVx1), against the limit of 320 ps.
 
 Spares used and left by region (``make flow-pictures``, the ECO picture's log, from e6be014's
 ``flow/layout_pictures.py``):

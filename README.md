@@ -16,17 +16,18 @@ The picture shows the signed database without fill, its cells coloured by unit
 
 ## Status
 
-The design is **signed off** and released as 1.2 (32e5918, below): release 1.1's block with 50
-groups of spare cells in the base layers, at the same function, clock and outline. One `make
-signoff` from a fresh clone of 32e5918 with an empty build folder, then `signoff run --release`
-in that clone, read SIGNOFF PASS with release true (runs/eighth_pass.rst). Its figures: setup
-+21.7 ps, hold +9.8 ps at FF, power 59.22 mW and standard cells 22.40 mW on the reference
-workload (estimates on the macros' placeholder views), stepper loop +54.1 ps of setup at SS.
-The figures of the target table below come from release 1.1's fifth full pass unless they name
-another. `signoff/pending` holds nothing.
+The design is **signed off** and released as 1.2.1 (ebd6f66, below): release 1.2's base
+layers, ports, pins and outline with a metal-only ECO that adds `CORE_STATUS[6]`
+`STREAM_STALL` from 14 spare cells. `signoff run --release` read SIGNOFF PASS with release
+true, `frozen` passing with 0 changes in the base layers, ports, pins, pin order and outline
+against release 1.2's database (runs/metal_eco_release.rst). Its figures: setup +21.9 ps, hold
++9.8 ps at FF, power 59.225 mW and standard cells 22.401 mW on the reference workload
+(estimates on the macros' placeholder views), stepper loop +53.7 ps of setup at SS.
 
-Release 1.2.1 (a new status bit built from the spare cells by a metal-only ECO on release 1.2's
-database) stands on the branch `release-1.2.1` and is not released.
+Release 1.2 (32e5918) added 50 groups of spare cells to release 1.1 and was signed off from one
+`make signoff` in a fresh clone with an empty build folder (runs/eighth_pass.rst). The figures
+of the target table below come from release 1.1's fifth full pass unless they name another.
+`signoff/pending` holds nothing.
 
 ## Releases
 
@@ -38,6 +39,56 @@ database) stands on the branch `release-1.2.1` and is not released.
 | 1.2 | not released | sixth full pass (runs/sixth_pass.rst) | `signoff run`: SIGNOFF FAIL, `clocks` (port skew 53.6 ps of 50 at SS, one clock pin at 80.0 ps of 60 at TT) |
 | 1.2 | not released | seventh full pass at 38e6a43 (runs/seventh_pass.rst) | `signoff run`: SIGNOFF FAIL, `routing`, `drc`, `lvs` (the ECO's in-session extraction dropped the patch shapes); `clocks` passed |
 | 1.2 | 32e5918 | eighth full pass (runs/eighth_pass.rst) | `signoff run --release`: SIGNOFF PASS, 29 checks (goals and record among them), release true |
+| 1.2.1 | ebd6f66 | release 1.2's database with the metal ECO (runs/metal_eco_release.rst) | `signoff run --release`: SIGNOFF PASS, 30 checks (frozen against 1.2, goals and record among them), release true |
+
+## Release 1.2.1
+
+Release 1.2.1 is commit ebd6f66. Its database was built by `make signoff` in a fresh clone of
+the branch `release-1.2.1` at 2317952, with release 1.2's signed build in `build/release-1.2`
+(a copy of release 1.2's release-run build folder, which `make` found up to date); the record
+(`signoff run --record`), the pictures and the run record were committed as ebd6f66, and
+`signoff run --release` ran there on the same database. The branch is merged into main.
+
+Release 1.2.1 adds `CORE_STATUS[6]` `STREAM_STALL`: set in every `core_clk` cycle in which
+`m_axis_tvalid` is high and `m_axis_tready` low, cleared when a frame is taken or the core is
+reset, and read through the same synchronized status path as bits 0 to 5 (specification,
+Stream; interface specification, Registers). Software can then tell a frame slowed by the
+compositor from one slowed by the read master. The stream and its test vectors do not change.
+
+It is built as a metal-only ECO on release 1.2's signed database, which `make` rebuilds from
+release 1.2's own files (32e5918, extracted by `git archive` into `build/release-1.2`):
+
+* `flow/eco/stream_stall.txt` is the change list, one connection change a line, written from the
+  RTL diff: 37 connections on 27 nets, 14 spare cells in 6 groups (the stall term beside the
+  stream pins in the north-east, four BUFx8 repeaters about 55 um apart across the block, the
+  flag's register and its set and clear logic beside frame control in the south-west, a
+  two-flop synchronizer to `hclk` and the read-mux term), and one existing gate's input
+  (`_106295_`, the AOI21 onto `ahb_hrdata[6]`) moved to the new read-mux term. The new wires
+  are 495 um long. `make metal` (`flow/tcl/metal_eco.tcl`) applies it, routes the
+  touched nets again incrementally, and writes the new SPEF, netlist and GDS; it stops if a cell
+  was added, removed, moved, resized or swapped.
+* `signoff/wrp.toml` freezes the base: `[frozen]` starts at release 1.2's
+  `eco/6_final.odb` and keeps `base_layers`, `ports`, `pins`, `pin_order` and `outline`;
+  `frozen` read 0 changes in each. `equiv` compares the ECO's netlist with the netlist
+  synthesized from the new RTL (9,341 registers). `make frozen-selftest` moves one used spare
+  by a site, and `frozen` fails on it as it must.
+* The testbench checks that the bit is 0 after a frame without back-pressure, 1 after one with
+  it, and cleared when the next frame is taken; every existing check stays, and the
+  `data[31:6]` check of `CORE_STATUS` narrowed to `[31:7]`. `make stall-mutants` runs seven own
+  mutants of the new logic, and the bench catches each (doc/verification.rst).
+* Against release 1.2 (runs/metal_eco_release.rst): setup +21.9 ps (+21.7), hold +9.8 ps at FF
+  (+9.8), power 59.225 mW (59.221), standard cells 22.401 mW (22.397), port skew 40.9 ps at SS
+  (41.0), worst clock pin 35.9 ps at TT (35.9), the stepper loop +53.7, +320.3 and +470.9 ps of
+  setup at SS, TT and FF (+54.1, +320.5, +471.2) and +64.9, +43.9 and +31.5 ps of hold.
+* The new paths meet timing with spare cells only: the flag's register reads +49.3 ps of setup
+  at SS and +30.0 ps of hold at FF, the synchronizer's second stage +27.5 ps of hold at FF, and
+  the worst slew on a new net is 73.6 ps at SS (runs/metal_eco_release.rst, New paths).
+* 786 spares are left in 50 groups; the integration notes list them by region.
+
+![metal ECO: the change list's wires over the spare groups](runs/wrp_eco.png)
+
+The ECO procedure (picking spares, the change list's format, the commands, and what the frozen
+check proves and what it does not) is in the integration notes (Spare cells and metal ECO).
 
 ## Release 1.2
 
@@ -221,7 +272,7 @@ and the power split by unit.
 ## Hand-off views
 
 `make views` writes the views into `build/views` from the signed database (`VIEWS_ODB`, by
-default the ECO's `build/flow/results/asap7/wrp/eco/6_final.odb`) and the sign-off run's parasitics (`VIEWS_SPEF_DIR`, by
+default release 1.2.1's metal ECO, `build/flow/results/asap7/wrp/metal/6_final.odb`) and the sign-off run's parasitics (`VIEWS_SPEF_DIR`, by
 default `build/signoff/full/parasitics`). None is committed. `make signoff` builds them after
 the sign-off run.
 
@@ -271,7 +322,7 @@ shift simulation.
 | `tb/` | self-checking testbench, four-state reset check, macro and ICG simulation models |
 | `tests/` | generated test cases (`tests/cases`) and the project's own checks (`tests/checks`) |
 | `constraints/` | SDC by mode (`wrp_func.sdc`, `wrp_shift.sdc`) |
-| `flow/` | the physical flow: ORFS stages driven by `flow/flow.mk`, with our Tcl hooks |
+| `flow/` | the physical flow: ORFS stages driven by `flow/flow.mk`, with our Tcl hooks; `flow/eco/` holds the metal ECO's change list |
 | `signoff/` | sign-off configuration and the specification's limits; open items would stand in `pending` (none now) |
 | `runs/` | run table, run records and the layout pictures |
 
@@ -287,7 +338,7 @@ missing.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test command: `make -j 8 ci` without ORFS's stage reports (runs/ci_time.rst) |
-| `make ci` | model checks, case freshness, lint, four-state reset check and its failing self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check and its failing self-test, `signoff run --early` on the placed database |
+| `make ci` | model checks, case freshness, lint, four-state reset check and its failing self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check (starting utilization on release 1.2's synthesized netlist, which it synthesizes from 32e5918's files) and its failing self-test, `signoff run --early` on the placed database |
 | `make model` | the throughput estimate and the test cases |
 | `make synth floorplan place cts route final eco` | the flow stage by stage, each rerun when its inputs' content changes; `eco` is the timing ECO on the routed database (Vt swaps on setup paths and on late port registers' clock paths), the last stage of `make signoff` |
 | `make flow-heat` | cell density and estimated congestion of the south-west corner after global route |
@@ -296,4 +347,7 @@ missing.
 | `make power-by-unit`, `make power-by-unit-selftest` | sign-off's power split by unit and class with clock-gating coverage, and its failing self-test |
 | `make flow-pictures` | the pictures of the signed database without fill (`runs/wrp_units.png`, `runs/wrp_clock.png`) |
 | `make loop-place`, `make loop-final` | the stepper loop's worst paths at the slow and fast corners |
-| `make signoff` | every stage to GDS, the project's own checks, the full sign-off run, then the views |
+| `make metal` | release 1.2.1's metal-only ECO (`flow/eco/stream_stall.txt`) on release 1.2's signed database, which it first builds from 32e5918's files in `build/release-1.2` |
+| `make frozen-selftest` | the frozen check on a wrong metal ECO (one used spare cell moved by a site), which must fail |
+| `make stall-mutants`, `make stall-mutants-selftest` | the own mutants of the stream stall flag, each of which the bench must catch, and their failing self-test |
+| `make signoff` | every stage to GDS, release 1.2.1's metal ECO, the project's own checks, the full sign-off run, then the views |
