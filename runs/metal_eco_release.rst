@@ -22,7 +22,11 @@ Metal stage
    detailed route markers after each pass: 888, 775, 765, 25, 0
    [INFO DRT-0267] cpu time = 05:20:25, elapsed time = 00:27:13, memory = 26980.59 (MB), peak = 31077.05 (MB)
 
-The new inputs' slack on placement estimates before routing was at least +64.8 ps of setup
+The change list is the one of the trial on the sixth pass (runs/metal_eco_trial.rst),
+unchanged: every instance, pin, net and clock leaf it names exists on release 1.2's database
+(``metal_eco.tcl`` stops on any that does not). The
+hand-off netlist ``build/views/wrp.v`` holds the spare cells, as release 1.2's does (2,142 and
+2,150 lines name a ``spare_g`` cell or net). The new inputs' slack on placement estimates before routing was at least +64.8 ps of setup
 and +25.7 ps of hold (``spare_g01_dff_0/D`` and ``spare_g09_dff_1/D``; FLW-0960 lines). The
 ECO's ``6_final.def`` holds 129,652 patch shapes, as release 1.2's, and the GDS merge joined no
 path.
