@@ -85,10 +85,9 @@ module wrp_config_sync (
     );
 
     // AHB side settle
-    // The core sees the end of an AHB reset late and may still give up a copy request up to
-    // about 4 ns after it, so the first sample of copy_req after the reset can be stale. We act
-    // on the handshake synchronizers only from the third cycle after the reset, one cycle after
-    // the reset copy is released.
+    // We act on the handshake synchronizers only from the third cycle after the reset, one cycle
+    // after the reset copy is released. The core drops a copy_req or mesh_ack that the AHB reset
+    // cut within a few cycles of seeing it, well inside the shortest AHB reset.
     reg handshake_ready_reg;
 
     always @(posedge hclk) begin
@@ -152,10 +151,14 @@ module wrp_config_sync (
     );
 
     // A copy_ack that rose just before the AHB reset can reach us up to two cycles after the
-    // reset flag, because the two synchronizers settle independently. We give up the copy only
-    // once the flag has been seen in three consecutive cycles.
+    // reset flag, because the two synchronizers settle independently. We give up a raised request
+    // only once the flag has been seen in three consecutive cycles. We never raise a request while
+    // the flag is high, and give the copy up from COPY_WAIT instead, so that every give-up falls
+    // inside the AHB reset and no copy_req is given up after the AHB side has left it.
     reg  [1:0] ahb_reset_age;
-    wire       give_up = (copy_state == COPY_REQ) & ~copy_ack_sync & ahb_in_reset & (ahb_reset_age == 2'd2);
+    wire       give_up_wait = (copy_state == COPY_WAIT) & ahb_in_reset;
+    wire       give_up_req = (copy_state == COPY_REQ) & ~copy_ack_sync & ahb_in_reset & (ahb_reset_age == 2'd2);
+    wire       give_up = give_up_wait | give_up_req;
 
     always @(posedge core_clk) begin
         if (!core_rst_n || !ahb_in_reset) begin
@@ -177,7 +180,9 @@ module wrp_config_sync (
                     end
                 end
                 COPY_WAIT: begin
-                    if (core_ready && !copy_ack_sync) begin
+                    if (give_up_wait) begin
+                        copy_state <= COPY_IDLE;
+                    end else if (core_ready && !copy_ack_sync) begin
                         copy_state <= COPY_REQ;
                         copy_req <= 1'b1;
                     end
@@ -185,7 +190,7 @@ module wrp_config_sync (
                 COPY_REQ: begin
                     if (copy_ack_sync) begin
                         copy_state <= COPY_APPLY;
-                    end else if (give_up) begin
+                    end else if (give_up_req) begin
                         copy_state <= COPY_IDLE;
                         copy_req <= 1'b0;
                     end

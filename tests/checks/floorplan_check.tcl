@@ -37,24 +37,6 @@ foreach inst [$synth_block getInsts] {
     set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# The synthesized area of the RTL being placed, when the outline was sized on
-# another netlist (a metal-only release keeps its base release's outline)
-set rtl_area ""
-if {[info exists ::env(WRP_RTL_SYNTH_ODB)] && $::env(WRP_RTL_SYNTH_ODB) ne ""
-    && [file normalize $::env(WRP_RTL_SYNTH_ODB)] ne [file normalize $::env(WRP_SYNTH_ODB)]} {
-    if {![file exists $::env(WRP_RTL_SYNTH_ODB)]} {
-        puts "FAIL WRP_RTL_SYNTH_ODB names no file"
-        exit 1
-    }
-    set rtl_db [odb::dbDatabase_create]
-    odb::read_db $rtl_db $::env(WRP_RTL_SYNTH_ODB)
-    set rtl_area 0.0
-    foreach inst [[[$rtl_db getChip] getBlock] getInsts] {
-        set master [$inst getMaster]
-        set rtl_area [expr {$rtl_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-}
-
 read_db $::env(WRP_PLACED_ODB)
 if {[info exists ::env(WRP_CHECK_EDIT)] && $::env(WRP_CHECK_EDIT) ne ""} {
     source $::env(WRP_CHECK_EDIT)
@@ -77,10 +59,6 @@ set utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
 set line [format "starting utilization %.2f%% (%.1f um2 in a %.2f x %.2f um core)" \
     $utilization $synth_area $core_width $core_height]
 if {abs($utilization - 56.0) <= 1.0} { pass $line } else { fail "$line, wanted 56 +- 1" }
-if {$rtl_area ne ""} {
-    puts [format "note this RTL's synthesized area is %.1f um2 (%.2f%% of the core); the outline and the figure above are the base release's" \
-        $rtl_area [expr {100.0 * $rtl_area / ($core_width * $core_height)}]]
-}
 
 foreach {name width height} [list die $die_width $die_height core $core_width $core_height] {
     set ratio [expr {$width / $height}]
