@@ -2,7 +2,7 @@
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model model-check cases-check lint xcheck xcheck-selftest stall-mutants stall-mutants-selftest bench-signoff early ci signoff help frozen-selftest
+.PHONY: all model model-check cases-check lint xcheck xcheck-selftest stall-mutants stall-mutants-selftest bench-signoff early ci signoff help
 
 all: place
 
@@ -60,30 +60,11 @@ ci: model-check cases-check lint xcheck xcheck-selftest bench-signoff place floo
 # Every stage to GDS, the project's own checks, then the whole sign-off run
 # The hand-off views read the sign-off run's extraction, so they follow it
 # whatever its verdict, and the verdict is make's status.
-signoff: $(FLOW_STAMPS)/synth.done $(FLOW_SIGNED_DONE) xcheck targets-check scan-shift scan-shift-selftest loop-final \
-		flow-image-final flow-pictures frozen-selftest
+signoff: $(FLOW_SIGNED_DONE) xcheck targets-check scan-shift scan-shift-selftest loop-final \
+		flow-image-final flow-pictures
 	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --out build/signoff/full; \
 		status=$$?; $(MAKE) --no-print-directory views views-read views-read-selftest loop-corners \
 		power-by-unit power-by-unit-selftest || exit 1; exit $$status
-
-# The frozen check on a wrong metal ECO (one used spare cell moved by a site),
-# which must fail on the base layers
-FROZEN_BAD := $(FLOW_BUILD)/results/asap7/wrp/$(FLOW_SIGNED_VARIANT)_bad
-
-frozen-selftest: $(FLOW_SIGNED_DONE)
-	rm -rf $(FROZEN_BAD)
-	mkdir -p $(FROZEN_BAD)
-	WRP_FROZEN_GOOD=$(FLOW_SIGNED) WRP_FROZEN_BAD=$(FROZEN_BAD)/6_final.odb \
-		openroad -no_init -no_splash -exit tests/cases/frozen_bad/move_spare.tcl > $(FROZEN_BAD)/move.log 2>&1 \
-		|| { tail -5 $(FROZEN_BAD)/move.log; exit 1; }
-	cp $(FLOW_SIGNED:.odb=.gds) $(FROZEN_BAD)/6_final.gds
-	if signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --only frozen -D signed=$(FLOW_SIGNED_VARIANT)_bad \
-			--out build/signoff/frozen-bad > $(FROZEN_BAD)/signoff.log 2>&1; then \
-		cat $(FROZEN_BAD)/signoff.log; echo "frozen-selftest: the moved spare passed"; exit 1; \
-	fi
-	grep -q "fail base_layers: .*spare_g01_dff_0" $(FROZEN_BAD)/signoff.log || \
-		{ cat $(FROZEN_BAD)/signoff.log; echo "frozen-selftest: failed for another reason"; exit 1; }
-	grep "fail base_layers" $(FROZEN_BAD)/signoff.log
 
 # The stepper loop's worst paths at each corner, on the placed and final databases
 loop-place: $(FLOW_STAMPS)/place.done

@@ -95,9 +95,6 @@ set core_sync_first [get_cells {u_cfg_sync.u_copy_ack_sync.stage1_reg* u_cfg_syn
     u_cfg_sync.u_ahb_reset_sync.stage1_reg*}]
 set ahb_sync_first [get_cells {u_cfg_sync.u_copy_req_sync.stage1_reg* u_cfg_sync.u_mesh_ack_sync.stage1_reg*
     u_cfg_sync.u_core_reset_sync.stage1_reg* u_cfg_sync.u_status_sync.stage1_reg*}]
-# Release 1.2.1 built STATUS bit 6's first stage from a spare flop by a metal ECO
-# (flow/eco/stream_stall.txt). The synthesized netlist has its RTL name instead.
-set ahb_sync_first [concat $ahb_sync_first [get_cells -quiet spare_g09_dff_0]]
 set ahb_held [get_cells {u_ahb.pending_cfg* u_ahb.gen_staging*part_reg* u_ahb.dp_word* u_ahb.dp_hwrite*
     u_cfg_sync.grant_reg*}]
 set core_held [get_cells u_cfg_sync.rdata_part_reg*]

@@ -17,22 +17,9 @@ FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/wrp/base
 # It swaps the Vt flavour of cells on the last setup misses and on late port
 # registers' clock paths, and routes nothing (flow/tcl/eco.tcl, eco_clock.tcl).
 FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/asap7/wrp/eco
-
-# Release 1.2.1 is release 1.2's signed database with a metal-only ECO, so the
-# database that the checks, the views and sign-off read is the metal variant's.
-# make builds release 1.2's database from that release's own files, extracted
-# from git into a tree of its own with its own build folder.
-FLOW_BASE_RELEASE := 1.2
-FLOW_BASE_COMMIT  := 32e59183fbdf040d3b3007a5338d96fa3a49296f
-FLOW_BASE_TREE    := $(CURDIR)/build/release-$(FLOW_BASE_RELEASE)
-FLOW_BASE_SIGNED  := $(FLOW_BASE_TREE)/build/flow/results/asap7/wrp/eco
-FLOW_BASE_STAMPS  := $(FLOW_BASE_TREE)/build/flow/stamps
-FLOW_METAL_RESULTS := $(FLOW_BUILD)/results/asap7/wrp/metal
-FLOW_METAL_CHANGES := flow/eco/stream_stall.txt
-
-FLOW_SIGNED_VARIANT := metal
-FLOW_SIGNED      := $(FLOW_METAL_RESULTS)/6_final.odb
-FLOW_SIGNED_DONE := $(FLOW_STAMPS)/metal.done
+FLOW_SIGNED_VARIANT := eco
+FLOW_SIGNED      := $(FLOW_ECO_RESULTS)/6_final.odb
+FLOW_SIGNED_DONE := $(FLOW_STAMPS)/eco.done
 
 # RTL from design.json, unless given on the command line
 FLOW_RTL ?= $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -63,7 +50,6 @@ FLOW_INPUTS_cts       := flow/stages/cts.mk flow/tcl/cts_pre.tcl flow/tcl/cts_po
 FLOW_INPUTS_route     := flow/stages/route.mk flow/tcl/grt_pre.tcl
 FLOW_INPUTS_final     := flow/stages/final.mk flow/tcl/final_rc.tcl
 FLOW_INPUTS_eco       := flow/tcl/eco.tcl flow/tcl/eco_clock.tcl flow/tcl/setup.tcl flow/tcl/port_skew.tcl
-FLOW_INPUTS_metal     := flow/tcl/metal_eco.tcl flow/tcl/grt_pre.tcl $(FLOW_METAL_CHANGES)
 
 FLOW_SETTINGS_synth := $(FLOW_DONT_USE_SYNTH) $(FLOW_RTL)
 FLOW_SETTINGS_rest  := $(FLOW_DONT_USE_KIT)
@@ -92,13 +78,6 @@ $(eval $(call flow-key,route,cts,$(FLOW_SETTINGS_rest)))
 $(eval $(call flow-key,final,route,$(FLOW_SETTINGS_rest)))
 $(eval $(call flow-key,eco,final,$(FLOW_SETTINGS_rest) $(FLOW_SETTINGS_eco)))
 
-# The metal stage's key holds release 1.2's own ECO key in place of ours.
-$(FLOW_STAMPS)/metal.key: $(FLOW_BASE_STAMPS)/eco.done flow-force
-	@mkdir -p $(FLOW_STAMPS)
-	@{ cat $(FLOW_BASE_STAMPS)/eco.key; echo '$(FLOW_SETTINGS_rest)'; sha256sum /dev/null $(FLOW_INPUTS_metal); } \
-		| sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
 # A stage whose database is gone runs again.
 $(if $(wildcard $(FLOW_RESULTS)/1_synth.odb),,$(shell rm -f $(FLOW_STAMPS)/synth.done))
 $(if $(wildcard $(FLOW_RESULTS)/2_floorplan.odb),,$(shell rm -f $(FLOW_STAMPS)/floorplan.done))
@@ -107,7 +86,6 @@ $(if $(wildcard $(FLOW_RESULTS)/4_cts.odb),,$(shell rm -f $(FLOW_STAMPS)/cts.don
 $(if $(wildcard $(FLOW_RESULTS)/5_route.odb),,$(shell rm -f $(FLOW_STAMPS)/route.done))
 $(if $(wildcard $(FLOW_RESULTS)/6_final.odb),,$(shell rm -f $(FLOW_STAMPS)/final.done))
 $(if $(wildcard $(FLOW_ECO_RESULTS)/6_final.odb),,$(shell rm -f $(FLOW_STAMPS)/eco.done))
-$(if $(wildcard $(FLOW_METAL_RESULTS)/6_final.odb),,$(shell rm -f $(FLOW_STAMPS)/metal.done))
 
 # Stages
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
@@ -154,41 +132,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/final.done
 	$(FLOW_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-gds
 	cp $< $@
 
-# Release 1.2's signed database, built by its own files
-$(FLOW_BASE_TREE)/release.commit: flow-force
-	@mkdir -p $(FLOW_BASE_TREE)
-	@if [ "$$(cat $@ 2>/dev/null)" != "$(FLOW_BASE_COMMIT)" ]; then \
-		git -C $(CURDIR) cat-file -e $(FLOW_BASE_COMMIT)^{commit} || \
-			{ echo "release $(FLOW_BASE_RELEASE) ($(FLOW_BASE_COMMIT)) is not in this clone's history"; exit 1; }; \
-		git -C $(CURDIR) archive $(FLOW_BASE_COMMIT) | tar -x -C $(FLOW_BASE_TREE) && \
-		echo $(FLOW_BASE_COMMIT) > $@; \
-	fi
-
-$(FLOW_BASE_STAMPS)/eco.done: $(FLOW_BASE_TREE)/release.commit
-	$(MAKE) --no-print-directory -C $(FLOW_BASE_TREE) eco
-
-# The outline was fixed at RTL freeze on release 1.2's synthesized netlist, and
-# a metal-only release keeps it, so the starting utilization is judged on that
-# netlist. The new RTL's own synthesized area is printed beside it.
-FLOW_SIZING_SYNTH := $(FLOW_BASE_TREE)/build/flow/results/asap7/wrp/base/1_synth.odb
-
-$(FLOW_BASE_STAMPS)/synth.done: $(FLOW_BASE_TREE)/release.commit
-	$(MAKE) --no-print-directory -C $(FLOW_BASE_TREE) synth
-
-# Metal-only ECO on release 1.2's signed database
-$(FLOW_STAMPS)/metal.done: $(FLOW_STAMPS)/metal.key $(FLOW_BASE_STAMPS)/eco.done
-	rm -rf $(FLOW_METAL_RESULTS)
-	mkdir -p $(FLOW_METAL_RESULTS)
-	cd $(FLOW_BASE_SIGNED) && cp 6_final.odb 6_final.sdc 6_final.spef clock_period.txt mem.json $(FLOW_METAL_RESULTS)/
-	$(FLOW_ORFS) FLOW_VARIANT=metal NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" \
-		WRP_ECO_CHANGES=$(CURDIR)/$(FLOW_METAL_CHANGES) \
-		run RUN_SCRIPT=$(CURDIR)/flow/tcl/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco
-	rm $(FLOW_METAL_RESULTS)/6_final.odb
-	$(FLOW_ORFS) FLOW_VARIANT=metal DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-6_report
-	$(FLOW_ORFS) FLOW_VARIANT=metal DONT_USE_CELLS="$(FLOW_DONT_USE_KIT)" do-gds
-	cp $< $@
-
-.PHONY: synth floorplan place cts route final eco metal flow-force flow-image flow-image-final flow-pictures flow-heat floorplan-check floorplan-check-bad targets-check scan-shift scan-shift-selftest flow-clean
+.PHONY: synth floorplan place cts route final eco flow-force flow-image flow-image-final flow-pictures flow-heat floorplan-check floorplan-check-bad targets-check scan-shift scan-shift-selftest flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
@@ -196,7 +140,6 @@ cts: $(FLOW_STAMPS)/cts.done
 route: $(FLOW_STAMPS)/route.done
 final: $(FLOW_STAMPS)/final.done
 eco: $(FLOW_STAMPS)/eco.done
-metal: $(FLOW_STAMPS)/metal.done
 
 # Placed layout picture
 flow-image: runs/wrp_placed.png
@@ -219,19 +162,18 @@ runs/wrp_final.png: $(FLOW_SIGNED_DONE) flow/tcl/image.tcl
 # neither picture in runs/ newer than its inputs.
 FLOW_PICTURES := $(FLOW_BUILD)/pictures
 
-flow-pictures: runs/wrp_units.png runs/wrp_clock.png runs/wrp_eco.png
-runs/wrp_units.png runs/wrp_clock.png runs/wrp_eco.png &: $(FLOW_SIGNED_DONE) flow/tcl/layout_dump.tcl \
-		flow/layout_pictures.py $(FLOW_METAL_CHANGES)
+flow-pictures: runs/wrp_units.png runs/wrp_clock.png
+runs/wrp_units.png runs/wrp_clock.png &: $(FLOW_SIGNED_DONE) flow/tcl/layout_dump.tcl flow/layout_pictures.py
 	mkdir -p runs $(FLOW_PICTURES) $(FLOW_LOGS)
-	rm -f $(FLOW_PICTURES)/wrp_units.png $(FLOW_PICTURES)/wrp_clock.png $(FLOW_PICTURES)/wrp_eco.png
-	FLOW_ODB=$(FLOW_SIGNED) FLOW_LAYOUT_DUMP=$(FLOW_PICTURES)/layout.txt FLOW_LAYOUT_ECO_CHANGES=$(FLOW_METAL_CHANGES) \
+	rm -f $(FLOW_PICTURES)/wrp_units.png $(FLOW_PICTURES)/wrp_clock.png
+	FLOW_ODB=$(FLOW_SIGNED) FLOW_LAYOUT_DUMP=$(FLOW_PICTURES)/layout.txt \
 		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) flow/tcl/layout_dump.tcl \
 		> $(FLOW_LOGS)/layout_dump.log 2>&1 || { tail -20 $(FLOW_LOGS)/layout_dump.log; exit 1; }
 	$(FLOW_PYTHON) flow/layout_pictures.py $(FLOW_PICTURES)/layout.txt \
-		$(FLOW_PICTURES)/wrp_units.png $(FLOW_PICTURES)/wrp_clock.png $(FLOW_PICTURES)/wrp_eco.png \
+		$(FLOW_PICTURES)/wrp_units.png $(FLOW_PICTURES)/wrp_clock.png \
 		> $(FLOW_LOGS)/layout_pictures.log 2>&1 || { tail -20 $(FLOW_LOGS)/layout_pictures.log; exit 1; }
-	test -s $(FLOW_PICTURES)/wrp_units.png && test -s $(FLOW_PICTURES)/wrp_clock.png && test -s $(FLOW_PICTURES)/wrp_eco.png
-	cp $(FLOW_PICTURES)/wrp_units.png $(FLOW_PICTURES)/wrp_clock.png $(FLOW_PICTURES)/wrp_eco.png runs/
+	test -s $(FLOW_PICTURES)/wrp_units.png && test -s $(FLOW_PICTURES)/wrp_clock.png
+	cp $(FLOW_PICTURES)/wrp_units.png $(FLOW_PICTURES)/wrp_clock.png runs/
 
 # Cell density and estimated congestion of the south-west corner after global route
 flow-heat: runs/corner_grt_density.png
@@ -245,19 +187,16 @@ runs/corner_grt_density.png: $(FLOW_STAMPS)/route.done flow/tcl/heat.tcl
 
 # Floorplan and scan targets on the placed design, and the same check on a
 # damaged copy in memory, which must fail
-FLOW_CHECK = WRP_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb WRP_SYNTH_ODB=$(FLOW_SIZING_SYNTH) \
-	WRP_RTL_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+FLOW_CHECK = WRP_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb WRP_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
 	openroad -no_init -no_splash -exit -threads $(FLOW_CORES) tests/checks/floorplan_check.tcl
 
-floorplan-check: $(FLOW_STAMPS)/place.done $(FLOW_BASE_STAMPS)/synth.done
+floorplan-check: $(FLOW_STAMPS)/place.done
 	WRP_FLOW_CONFIG=flow/config.mk $(FLOW_CHECK) > $(FLOW_LOGS)/floorplan_check.log 2>&1; \
 		status=$$?; grep -E '^(ok|FAIL|note|FLOORPLAN)' $(FLOW_LOGS)/floorplan_check.log; exit $$status
 
 # The same targets on the final database, with the Vt mix after repair
-targets-check: $(FLOW_SIGNED_DONE) $(FLOW_STAMPS)/synth.done $(FLOW_BASE_STAMPS)/synth.done
-	WRP_SPARES_IN_USE=$$(grep -o '^connect spare_[^ ]*' $(FLOW_METAL_CHANGES) | sort -u | wc -l) \
-	WRP_FLOW_CONFIG=flow/config.mk WRP_PLACED_ODB=$(FLOW_SIGNED) WRP_SYNTH_ODB=$(FLOW_SIZING_SYNTH) \
-	WRP_RTL_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+targets-check: $(FLOW_SIGNED_DONE)
+	WRP_FLOW_CONFIG=flow/config.mk WRP_PLACED_ODB=$(FLOW_SIGNED) WRP_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
 		openroad -no_init -no_splash -exit -threads $(FLOW_CORES) tests/checks/floorplan_check.tcl \
 		> $(FLOW_LOGS)/targets_check.log 2>&1; \
 		status=$$?; grep -E '^(ok|FAIL|note|FLOORPLAN)' $(FLOW_LOGS)/targets_check.log; exit $$status
@@ -269,7 +208,7 @@ scan-shift: $(FLOW_SIGNED_DONE)
 scan-shift-selftest: $(FLOW_SIGNED_DONE)
 	tests/checks/scan_shift_selftest.sh $(FLOW_SIGNED)
 
-floorplan-check-bad: $(FLOW_STAMPS)/place.done $(FLOW_BASE_STAMPS)/synth.done
+floorplan-check-bad: $(FLOW_STAMPS)/place.done
 	WRP_FLOW_CONFIG=tests/cases/floorplan_bad/config.mk WRP_CHECK_EDIT=tests/cases/floorplan_bad/edit.tcl \
 		$(FLOW_CHECK) > $(FLOW_LOGS)/floorplan_check_bad.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|FLOORPLAN)' $(FLOW_LOGS)/floorplan_check_bad.log; \

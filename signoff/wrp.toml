@@ -8,12 +8,7 @@ odb = "build/flow/results/asap7/wrp/$signed/6_final.odb"
 gds = "build/flow/results/asap7/wrp/$signed/6_final.gds"
 
 [vars]
-signed = "metal"
-
-# Release 1.2.1 changes only metal and via layers of release 1.2's database.
-[frozen]
-start = "build/release-1.2/build/flow/results/asap7/wrp/eco/6_final.odb"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+signed = "eco"
 
 [[mode]]
 name = "func"
@@ -89,8 +84,8 @@ reason = "four-phase handshake levels of the copy and mesh access, held until th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_frame.frame_busy", "u_frame.frame_eye", "u_frame.axi_error_flag", "u_frame.overrun_flag",
-        "u_frame.box_overflow_flag", "u_frame.config_valid", "spare_g01_dff_0"]
-reason = "core status levels and sticky flags read by software through CORE_STATUS; each bit is read alone. The metal ECO of release 1.2.1 built STREAM_STALL's flag from the spare flop spare_g01_dff_0"
+        "u_frame.box_overflow_flag", "u_frame.config_valid", "u_frame.stream_stall_flag"]
+reason = "core status levels and sticky flags read by software through CORE_STATUS; each bit is read alone"
 
 [[crossing]]
 scheme = "reset"
