@@ -54,7 +54,7 @@ Ports
    * - ``sb_frame_done``
      - out
      - core_clk
-     - one-cycle pulse when the frame's last beat is accepted
+     - one-cycle pulse after the frame's last beat is accepted
    * - ``ahb_*``
      - in/out
      - hclk
@@ -76,7 +76,9 @@ Registers
 ---------
 
 Only 32-bit accesses (``hsize`` = 2) are defined. Any other size gets an ERROR response and
-changes nothing. Unlisted addresses read 0 and ignore writes. Bits not listed read 0.
+changes nothing. Unlisted addresses read 0 and ignore writes. Writes to ``STATUS`` and
+``CORE_STATUS`` are ignored and get OKAY without wait states, also with the core in reset. Bits
+not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +89,7 @@ changes nothing. Unlisted addresses read 0 and ignore writes. Bits not listed re
      - Fields
    * - 0x000
      - ``CTRL``
-     - W
+     - W, reads 0
      - [0] ``COMMIT``: write 1 to copy the working set into the pending snapshot
    * - 0x004
      - ``STATUS``
@@ -96,7 +98,7 @@ changes nothing. Unlisted addresses read 0 and ignore writes. Bits not listed re
    * - 0x008
      - ``CORE_STATUS``
      - R, needs the core
-     - [0] ``FRAME_BUSY``, [1] ``EYE``, [2] ``AXI_ERROR``, [3] ``OVERRUN``, [4] ``BOX_OVERFLOW``, [5] ``CONFIG_VALID``,
+     - [0] ``FRAME_BUSY``, [1] ``EYE`` (the ``sb_eye`` of the last frame start taken, 0 after a core reset), [2] ``AXI_ERROR``, [3] ``OVERRUN``, [4] ``BOX_OVERFLOW``, [5] ``CONFIG_VALID``,
        [6] ``STREAM_STALL``
    * - 0x010
      - ``FRAME``
@@ -148,10 +150,11 @@ not the configuration the core is using. They have no reset, so software writes 
 before the first commit.
 
 Mesh writes go to a 128-bit staging register in the AHB domain. Writing part 3 of a word sends
-the whole staged word to the RAM, so a word is written lowest part first. Parts 0 to 2 are
-written without wait states. A write of part 3 and every mesh read wait until the core has done
-the access, at most 12 ``hclk`` cycles. A mesh read returns the requested part of the word as
-it is in the RAM.
+the whole staged word to the RAM, so part 3 is written last. The staging register is shared by
+all words and changes only with mesh writes. Parts 0 to 2 may be written in any order, and its
+contents after a reset are not specified. Parts 0 to 2 are written without wait states. A write
+of part 3 and every mesh read wait until the core has done the access, at most 12 ``hclk``
+cycles. A mesh read returns the requested part of the word as it is in the RAM.
 
 Wait states and errors
 ----------------------

@@ -30,6 +30,9 @@ Clocks, resets and modes
      - 10 ns
      - AHB slave, configuration registers, commit handshake
 
+Functional mode is specified at these two periods only. The minimum reset lengths and the wait
+bounds below are derived for them.
+
 The two clocks are asynchronous. Each domain has its own active-low reset, ``core_rst_n`` and
 ``ahb_hresetn``. Both may be asserted at any time and are released synchronously to their own
 clock, so an access in the first cycle after release is taken. Inside, each reset is used
@@ -37,13 +40,16 @@ directly as a synchronous reset in its own domain (no ASAP7 scan flop has an asy
 A two-flop synchronized copy of each reset goes to the other domain where that domain must know.
 
 Minimum reset lengths are 8 ``core_clk`` cycles for ``core_rst_n`` and 4 ``hclk`` cycles for
-``ahb_hresetn``. Both are long enough for the other domain's two-flop synchronizer to see the reset (8 ns and 10 ns against the
-other clock's 2.5 ns and 1.0 ns).
+``ahb_hresetn``. Both are long enough for the other domain's two-flop synchronizer to see the
+reset (8 ns and 10 ns against the other clock's 2.5 ns and 1.0 ns). Once released, a reset stays
+high for at least one cycle of its own clock. A shorter release is seen by the other domain's
+synchronizer but not by its own domain.
 
 Datapath registers, the configuration registers and the active configuration are data and have
-no reset. While a domain is in reset its handshake outputs are inactive (``m_axi_arvalid``,
-``m_axi_rready``, ``m_axis_tvalid``, ``sb_region_swap`` and ``sb_frame_done`` low in core
-reset, ``ahb_hreadyout`` high and ``ahb_hresp`` low in AHB reset), so no port accepts a transfer.
+no reset. From the first edge of its own clock in reset, a domain's handshake outputs are
+inactive (``m_axi_arvalid``, ``m_axi_rready``, ``m_axis_tvalid``, ``sb_region_swap`` and
+``sb_frame_done`` low in core reset, ``ahb_hreadyout`` high and ``ahb_hresp`` low in AHB reset),
+so no port accepts a transfer.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -65,7 +71,10 @@ active configuration is marked invalid. The AHB side sees the reset through its 
 offers the last committed configuration again as pending (if any commit was made since the last
 AHB reset), so the first frame start after the reset runs with the last committed configuration.
 While the AHB side sees the core in reset, accesses that need the core (mesh window, core
-status) get an ERROR response.
+status) get an ERROR response. The AHB side sees a core reset end at most three ``hclk`` cycles
+after ``core_rst_n`` rises. Until then ``STATUS.CORE_IN_RESET`` reads 1 and accesses that need
+the core get ERROR. During a core reset, ``STATUS.PENDING`` can read 0 until the AHB side sees
+the reset. From then on it reads 1 if a commit was made since the last AHB reset.
 
 An AHB reset alone clears the pending flag, which cancels a commit that the core had not yet been
 granted. The configuration registers and the pending snapshot keep their contents. The core keeps
@@ -108,12 +117,15 @@ Frame control
 frame start is taken when the core is idle. It selects that eye's mesh cells, plane bases and
 region table. If the active configuration is invalid after the copy step (no commit since the
 core reset), the frame start is dropped and ``CORE_STATUS.CONFIG_VALID`` reads 0. A frame start
+that is dropped was taken first, so it sets ``EYE`` and clears the sticky flags. A frame start
 while a frame runs is ignored and sets ``CORE_STATUS.OVERRUN``.
 
-The core walks the output tiles in raster order, ``tx`` fastest. ``sb_frame_done`` pulses for
-one cycle when the frame's last stream beat is accepted. The sticky flags in ``CORE_STATUS``
-(AXI error, overrun, box overflow, stream stall) are cleared when a frame is taken or the core is
-reset, and hold until then.
+The core walks the output tiles in raster order, ``tx`` fastest. ``sb_frame_done`` is high in
+the second ``core_clk`` cycle after the edge that accepts the frame's last beat. The core is
+idle again in the cycle in which ``sb_frame_done`` is high, so a frame start in that cycle is
+taken. Frame starts sampled at the accepting edge and at the next edge are ignored and set
+``OVERRUN``. The sticky flags in ``CORE_STATUS`` (AXI error, overrun, box overflow, stream
+stall) are cleared when a frame is taken or the core is reset, and hold until then.
 
 An AXI read response other than OKAY still delivers its beat, which is written to the tile
 buffer as received. The frame goes on and ``CORE_STATUS.AXI_ERROR`` is set.
@@ -130,7 +142,8 @@ plane's scale ``s`` is the number of right shifts from full-plane coordinates.
 The plane of a tile is the finest plane ``s`` from ``r`` down to 2 whose complete box (below)
 is at most 40 x 24 pixels. If even the quarter plane's box is larger, the tile uses plane 2, its
 box is cut to 40 x 24 from its top-left corner, ``CORE_STATUS.BOX_OVERFLOW`` is set, and
-pixels beyond the cut replicate the box edge. The plane choice follows the box, so it stays
+pixels beyond the cut replicate the box edge. ``BOX_OVERFLOW`` is set when the scheduler finds
+the cut box, which can be before that tile's fetch. The plane choice follows the box, so it stays
 correct wherever the gaze moves the regions.
 
 Mesh
@@ -252,7 +265,8 @@ Fetch
 A box row ``yr`` is plane row ``by0 + yr``. The scheduler reads plane columns ``c0 = bx0 & ~7``
 to ``c1 = bx1 | 7``, at byte address ``BASE[e][s] + (by0 + yr) * STRIDE[s] + 4 * c0``, as one
 INCR burst of 32-byte beats (``m_axi_arlen`` = beats - 1, at most 6 beats), split in two where
-it crosses a 4 KB boundary. Plane bases and strides are multiples of 32 bytes. Source pixels are
+it crosses a 4 KB boundary. The rows of a box are requested in order of ``yr``, and the lower
+part of a split row first. Plane bases and strides are multiples of 32 bytes. Source pixels are
 RGB 10:10:10 in 32-bit containers, red in bits 29:20, green in 19:10 and blue in 9:0, and beat
 lane ``k`` (bits ``32k+31:32k``) holds column ``c + k``. Up to 16 bursts are outstanding, and
 data returns in order.
