@@ -102,13 +102,56 @@ At a frame start the core takes the snapshot through a four-phase handshake:
 #. The AHB side sees ``copy_req`` fall and lowers ``copy_ack``. A waiting commit then completes.
 
 ``grant`` has no reset and is written only at the rise of ``copy_ack``, so the core samples a
-stable value even when ``ahb_hresetn`` falls during the handshake. If the core sees the AHB side
-in reset while waiting for ``copy_ack``, it gives up the copy and starts the frame with its
-active configuration. The next copy request waits until ``copy_ack`` has fallen.
+stable value even when ``ahb_hresetn`` falls during the handshake. The core raises ``copy_req``
+only while it does not see the AHB side in reset. A frame start that finds the AHB side in reset
+gives the copy up at once, and one whose request sees the reset for three cycles without
+``copy_ack`` gives it up then. Either way the frame starts with the active configuration, and a
+commit made after the AHB reset stays pending for the next frame start. The next copy request
+waits until ``copy_ack`` has fallen.
 
 A commit write waits at most 12 ``hclk`` cycles, and a mesh access at most 12 ``hclk`` cycles
 (three ``hclk`` synchronizer cycles each way, three ``core_clk`` cycles of synchronizer, at most
 three cycles for the mesh RAM or the copy). No AHB transfer waits longer.
+
+Handshake guards
+~~~~~~~~~~~~~~~~
+
+Each side ignores some synchronized handshake levels for a while after a reset, because a level
+that the reset cut may still be on its way. The table gives each guard's margin with every
+crossing at its bound in the functional SDC (1000 ps for the handshake levels, 2000 ps from
+``ahb_hresetn`` and ``core_rst_n`` to the other domain's reset flag), each reset at its minimum
+length, and a flag that may also arrive with no delay. Times count from the clock edge that
+launches the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guard
+     - Level that may be stale
+     - Margin at the bounds
+   * - The core gives up a raised copy request only after seeing the AHB reset flag in three
+       consecutive cycles
+     - ``copy_ack`` raised at the last ``hclk`` edge before the AHB reset
+     - it reaches its first stage by the second ``core_clk`` edge after the flag's, with 1.0 ns
+       to spare
+   * - The core raises ``copy_req`` only while the AHB reset flag is low, and the AHB side acts
+       on its synchronizers from the third ``hclk`` cycle after its reset
+     - ``copy_req`` given up, and ``mesh_ack`` lowered, during the AHB reset
+     - ``copy_req`` falls by 8.0 ns and ``mesh_ack`` by 9.5 ns. They reach the ``hclk`` first
+       stages by 9.0 and 10.5 ns, before the first sample after the reset at 12.5 ns
+   * - ``MACC_SETTLE``: after a core reset the core waits until ``core_ready`` and
+       ``mesh_req`` seen low
+     - ``mesh_req`` raised just before the AHB side sees the core reset
+     - it rises by 7.0 ns and reaches the first stage by 8.0 ns, before the first sample after
+       the reset at 9.0 ns
+   * - After a core reset the core raises ``copy_req`` only with ``core_ready`` and
+       ``copy_ack`` seen low
+     - ``copy_ack`` granted to a request that the core reset cut
+     - it rises by 7.0 ns and reaches the first stage by 8.0 ns, before the first sample after
+       the reset at 9.0 ns
+
+``core_ready`` itself rests on no delay. The core's handshake synchronizers are cleared by its
+reset, and from the second cycle after the release both stages hold samples taken after it.
 
 Frame control
 -------------
