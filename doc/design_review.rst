@@ -83,7 +83,7 @@ states and from all ones (24 of 24). The four-state reset check (Icarus) passed 
    * - DR-09
      - A 32-bit write to the 128-bit mesh word without a write mask clears the other 96 bits.
      - high
-     - A 128-bit staging register, written lowest part first, goes to the RAM with part 3.
+     - A 128-bit staging register, written by parts with part 3 last, goes to the RAM with part 3.
      - bench run ``registers`` (mesh loaded by parts, read back, used by a frame), passed
    * - DR-10
      - With the origin at 2 or 6 mod 8 the first beat of a row writes words left of the box,

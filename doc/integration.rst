@@ -362,8 +362,7 @@ clock by the SoC's reset controller. An access in the first cycle after release 
      - configuration registers and pending snapshot. A copy already granted completes whole.
 
 Both minimum lengths let the other domain's two-flop synchronizer see the reset (8 ns and
-10 ns against 2.5 ns and 1.0 ns). While a domain is in reset its handshake outputs are
-inactive, so no port accepts a transfer.
+10 ns against 2.5 ns and 1.0 ns).
 
 ``core_rst_n`` must also be the ARESETn of the NoC port that serves ``m_axi_*`` and the reset
 of the stream partner on ``m_axis_*``, because a core reset drops the read bursts still
