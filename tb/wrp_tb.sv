@@ -1875,6 +1875,150 @@ module wrp_tb;
     $display("commit_ahb: %0d of %0d racing commits taken by their frame", used_before, RACE_STEPS);
   endtask
 
+  // Frame start in each core cycle around the end of an AHB reset, with a commit in the first or
+  // second hclk cycle after it
+  localparam int RESET_COMMIT_SPAN = 12;
+  localparam real RESET_COMMIT_HCLK_PHASE = 0.5;
+  localparam real AHB_INPUT_LATE = 0.9;
+
+  // We pass $realtime in as an argument, because inside an expression the simulator truncates it to whole ns
+  function automatic longint picoseconds(input real value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  function automatic string from_h0(input real value);
+    return $sformatf("%s %0.1f", value < 0.0 ? "-" : "+", value < 0.0 ? -value : value);
+  endfunction
+
+  // hclk rises on a core_clk edge every 5 ns and half-way between two in the other cycles. We launch
+  // the reset from edges on core_clk edges, so the first hclk edge out of reset (H0) falls half-way
+  // and the second (H1) on a core_clk edge, where a crossing at its bound meets the sampling edge.
+  task automatic test_reset_commit();
+    int active;
+    int fresh;
+    int cases;
+    int taken;
+    int deferred;
+    int lost;
+    int start_cycle;
+    int commit_cycle;
+    real release_time;
+    real commit_time;
+    real h0_time;
+    real start_from_h0;
+    logic [31:0] data;
+    bit error;
+    string where;
+    string first_lost;
+
+    if (period_ns != 1.0)
+      fail($sformatf("core_clk at %0.3f ns: this run needs 1.0 ns to place hclk edges on core_clk edges", period_ns));
+    power_on();
+    load_script();
+    run_frame(CFG_NONE, CFG_CASE, SWAP_MUST, "first frame");
+    active = CFG_CASE;
+    cases = 0;
+    taken = 0;
+    deferred = 0;
+    lost = 0;
+    first_lost = "";
+    for (int second = 0; second < 2; second++) begin
+      for (int offset = -RESET_COMMIT_SPAN; offset <= RESET_COMMIT_SPAN; offset++) begin
+        fresh = active == CFG_CASE ? CFG_CROP : CFG_CASE;
+        write_config(fresh);
+        open_frame(active, fresh, SWAP_EITHER);
+
+        // Anchor on an hclk edge that falls on a core_clk edge
+        do
+          @(posedge hclk);
+        while (picoseconds($realtime) % 1000 != 500);
+
+        fork
+          begin
+            // Four cycles of AHB reset, driven late in the port's input budget
+            #(DRIVE_DELAY);
+            repeat (2) @(posedge hclk);
+            #(AHB_INPUT_LATE);
+            ahb_hresetn = 1'b0;
+            repeat (AHB_RESET_CYCLES) @(posedge hclk);
+            #(AHB_INPUT_LATE);
+            ahb_hresetn = 1'b1;
+            release_time = $realtime;
+          end
+          begin
+            // Frame start sampled offset cycles from the core_clk edge before H0
+            #(DRIVE_DELAY);
+            repeat (15 + offset) @(posedge core_clk);
+            pulse_frame_start(case_eye);
+            start_cycle = frame_start_cycle;
+          end
+          begin
+            // Commit with its address phase at H0, or at H1
+            @(posedge ahb_hresetn);
+            if (second)
+              @(posedge hclk);
+            fork
+              begin
+                ahb_transfer_now(1, REG_CTRL, 3'd2, 32'd1, data, error);
+                if (error)
+                  fail("commit after the AHB reset got ERROR");
+              end
+              begin
+                @(posedge hclk);
+                commit_time = $realtime;
+                #(DRIVE_DELAY);
+                commit_cycle = cycle;
+              end
+            join
+          end
+        join
+        cases++;
+
+        // Stimulus against H0
+        h0_time = release_time + HCLK_PERIOD - AHB_INPUT_LATE;
+        start_from_h0 = frame_start_time - h0_time;
+        if (picoseconds(h0_time) % 1000 != 0)
+          fail($sformatf("H0 at %0.3f ns is not half-way between core_clk edges", h0_time));
+        if (commit_time - h0_time != HCLK_PERIOD * second || start_from_h0 != offset - 0.5)
+          fail($sformatf("commit at H0 %s ns and frame start at H0 %s ns, not at H%0d and H0 %s ns",
+                         from_h0(commit_time - h0_time), from_h0(start_from_h0), second, from_h0(offset - 0.5)));
+        where = $sformatf("frame start at cycle %0d (H0 %s ns), commit at cycle %0d (H%0d)", start_cycle,
+                          from_h0(start_from_h0), commit_cycle, second);
+
+        // The frame takes the commit, or the next frame start applies it
+        wait_frame({"frame with a ", where});
+        if (frame_config == fresh) begin
+          taken++;
+          check_status(STATUS_PENDING, 0, {"after a frame that took the commit, ", where});
+          active = fresh;
+          continue;
+        end
+        ahb_read(REG_STATUS, data);
+        if (!data[STATUS_PENDING]) begin
+          lost++;
+          $display("reset_commit: commit lost, STATUS.PENDING reads 0 after the frame: %s", where);
+          if (first_lost == "")
+            first_lost = where;
+          continue;
+        end
+        run_frame(active, fresh, SWAP_EITHER, "frame after a commit left pending");
+        if (frame_config == fresh) begin
+          deferred++;
+          active = fresh;
+        end else begin
+          lost++;
+          $display("reset_commit: commit lost, pending but not applied by the next frame start: %s", where);
+          if (first_lost == "")
+            first_lost = where;
+        end
+      end
+    end
+    $display("reset_commit: %0d cases, %0d commits taken by their frame, %0d applied by the next frame start, %0d lost",
+             cases, taken, deferred, lost);
+    if (lost != 0)
+      fail($sformatf("%0d of %0d commits lost, the first with the %s", lost, cases, first_lost));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -1895,7 +2039,10 @@ module wrp_tb;
     fork
       forever #(period_ns / 2.0) core_clk = ~core_clk;
       begin
-        #(HCLK_PHASE);
+        if (test_name == "reset_commit")
+          #(RESET_COMMIT_HCLK_PHASE);
+        else
+          #(HCLK_PHASE);
         forever begin
           hclk = 1'b1;
           #(HCLK_PERIOD / 2.0);
@@ -1947,6 +2094,10 @@ module wrp_tb;
       "commit_ahb": begin
         watchdog_cycles = 400000;
         test_commit_ahb();
+      end
+      "reset_commit": begin
+        watchdog_cycles = 400000;
+        test_reset_commit();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
