@@ -383,8 +383,58 @@ after release 1.2.1's merge (2c139ce's RTL and bench) caught all seven again, an
 self-test failed on both bad inputs as it must. The check is not part
 of ``make ci``, since each mutant needs its own bench build.
 
+Crossings at their bounds
+-------------------------
+
+Every run above gives the clock domain crossings no delay, so a first synchronizer stage always
+samples a level that changed at least one edge before. ``make crossing-bounds``
+(``tests/checks/crossing_bounds.sh``) builds the bench with ``tests/checks/crossing_bounds.sv``,
+which is bound into ``wrp_config_sync`` and moves the input of each first stage to exactly its
+bound in the functional SDC, 1000 ps after the launching edge for ``copy_req``, ``copy_ack``,
+``mesh_req``, ``mesh_ack`` and the core status, and 2000 ps for the two reset flags. A receiving
+edge at that instant takes the old value, as a first stage with no setup margin may. It then
+runs ``+test=reset_commit`` twice (``small`` with seed 11 and ``negx`` with seed 12).
+
+``reset_commit`` places ``hclk`` edges on ``core_clk`` edges every 5 ns, releases a four-cycle
+AHB reset 0.9 ns after an ``hclk`` edge, late in its input budget, and gives a frame start in
+each of 25 ``core_clk`` cycles from 12.5 ns before the first ``hclk`` edge out of reset (H0) to
+11.5 ns after it. Each frame start is paired once with a ``COMMIT`` whose address phase is at H0
+and once with one at H1, and each commit carries the configuration that is not active. The
+commit must be taken by its frame, or ``STATUS.PENDING`` must read 1 and the next frame start
+must apply it. The check fails on a build error, a missing ``BENCH PASS`` or summary line, a
+model that did not start, and a run over 60 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Taken by the frame
+     - Applied by the next frame start
+     - Lost
+   * - this RTL, each run
+     - 22
+     - 28
+     - 0
+   * - ``wrp_config_sync`` of release 1.2.1 (``tests/cases/crossing_bad``), each run
+     - 24
+     - 24
+     - 2
+
+On release 1.2.1's module both lost commits had their frame start at H0 - 0.5 ns, one with the
+commit at H0 and one at H1, and ``STATUS.PENDING`` read 0 after the frame. The same module
+loses none without the delay model. ``make crossing-bounds-selftest`` runs the check on that
+module and passes only if every run fails on lost commits. Both take about 35 s and are part of
+``make ci`` and ``make signoff``. The specification's table of handshake guards (Configuration
+and commit, Handshake guards) gives the margins that this run does not measure.
+
 Known misses
 ------------
+
+* The crossing bounds check simulates two arrival times, at the bound and, in the other runs,
+  with no delay. Arrivals in between, and a sample with no margin that takes the new value, are
+  not simulated. ``reset_commit`` uses one phase relation between the clocks, runs only with
+  ``core_clk`` at 1.0 ns, and hits the mesh crossings with no margin in few or no cycles. Its
+  model of the ``core_rst_n`` flag is exact only at 1.0 ns.
 
 * The group timing is checked only while ``tready`` stays high, so it is off in every frame under
   back-pressure.
