@@ -8,17 +8,18 @@ instance. This page gives what the SoC needs to place, supply, clock, reset, tim
 Ports and registers are specified in the interface specification, and formats and reset
 behaviour in the specification.
 
-The block is signed off and released as 1.2.1 (runs/metal_eco_release.rst): release 1.2's
-base layers, ports, pins and outline with a metal-only ECO that adds ``CORE_STATUS[6]``
-``STREAM_STALL``. Release 1.2 (eighth full pass, runs/eighth_pass.rst) added 50 groups of
-spare cells to release 1.1; release 1.1 (fifth full pass, runs/fifth_pass.rst) gated the
-clock of every SRAM macro pin and recovered power in the timing ECO. Pins, outline, grid and
-port budgets are those of release 1.0 throughout. Every figure below names the pass it was read
-on. Where a table still names the fourth full pass (release 1.0 and 1.0.1), it was not read
-again later. The fourth pass's abstract equals the third pass's line for line outside its
-comments (compared), so the pin map and the M9 straps, first read on the third pass, stand for
-the fourth; the M8 straps were not read again, and the floorplan and grid stages that draw them
-did not change.
+The block is signed off and released as 1.3 (ninth full pass, runs/ninth_pass.rst): a new
+layout of release 1.2.1's RTL with the copy handshake mended (specification, Configuration and
+commit). Release 1.2.1 was release 1.2's layout with a metal-only ECO that added
+``CORE_STATUS[6]`` ``STREAM_STALL``. Release 1.2 (eighth full pass, runs/eighth_pass.rst)
+added 50 groups of spare cells to release 1.1; release 1.1 (fifth full pass,
+runs/fifth_pass.rst) gated the clock of every SRAM macro pin and recovered power in the timing
+ECO. Pins, outline, grid and port budgets are those of release 1.0 throughout. Every figure
+below names the pass it was read on. Where a table still names the fourth full pass (release
+1.0 and 1.0.1), it was not read again later. The fourth pass's abstract equals the third
+pass's line for line outside its comments (compared), so the pin map and the M9 straps, first
+read on the third pass, stand for the fourth; the M8 straps were not read again, and the
+floorplan and grid stages that draw them did not change.
 Figures that name no run are fixed by the floorplan and the constraints.
 
 Hand-off views
@@ -653,67 +654,34 @@ A fix is applied as follows.
    Names are those of the database, with its escapes (``stage1_reg\[6\]``). A spare's input
    leaves its tie net, and an existing gate's input may move to a new net. Nothing else can
    be written, so no cell can be added, removed, moved or resized.
-4. Name the base release in ``flow/flow.mk`` (``FLOW_BASE_RELEASE`` and ``FLOW_BASE_COMMIT``,
-   for 1.2.1 release 1.2 at 32e5918). ``make`` extracts that commit's files with ``git
-   archive`` into ``build/release-1.2`` and builds its signed database there with its own
-   files and build folder; a stage whose inputs are unchanged is not run again, so a copy of
-   the base release's build folder placed there is used as it is. Then run the metal stage
-   (``make metal``). ``flow/tcl/metal_eco.tcl`` copies the signed database
-   into the ``metal`` flow variant, globally routes the whole block to start an incremental
-   pass, applies the list, prints each new input's setup and hold slack on placement
-   estimates, removes the wires of every touched net, finishes the incremental global route
-   and runs the detailed router. It stops if a cell was added, removed, moved, resized or
-   swapped. The stock final report and GDS steps then write the new SPEF, netlist and GDS.
-5. Run ``make signoff``. Sign-off's ``frozen`` check compares the ECO's database with the
-   release it started from and passes only if the cells, fill included, are the same cells in
-   the same places (base layers), and the ports, their pin shapes and their order on each edge
-   and the outline are unchanged. ``equiv`` compares the ECO's netlist with the netlist
-   synthesized from the new RTL. ``make frozen-selftest`` moves one used spare cell by a site
-   and must see ``frozen`` fail.
+4. Build the ECO on the signed database of the release it starts from. The make rules for this
+   are in ``flow/flow.mk`` of ebd6f66 (release 1.2.1), where ``FLOW_BASE_RELEASE`` and
+   ``FLOW_BASE_COMMIT`` name the base release (1.2 at 32e5918). There ``make`` extracts that
+   commit's files with ``git archive`` into ``build/release-1.2`` and builds its signed
+   database with its own files and build folder; a stage whose inputs are unchanged is not run
+   again, so a copy of the base release's build folder placed there is used as it is. ``make
+   metal`` then runs ``flow/tcl/metal_eco.tcl``, which copies the signed database into the
+   ``metal`` flow variant, globally routes the whole block to start an incremental pass,
+   applies the list, prints each new input's setup and hold slack on placement estimates,
+   removes the wires of every touched net, finishes the incremental global route and runs the
+   detailed router. It stops if a cell was added, removed, moved, resized or swapped. The
+   stock final report and GDS steps then write the new SPEF, netlist and GDS. The present
+   ``flow/flow.mk`` builds a new layout and has no metal stage, so a metal ECO on this release
+   brings those rules back with this release as its base.
+5. Run ``make signoff``. Sign-off's ``frozen`` check (``[frozen]`` in ``signoff/wrp.toml`` of
+   ebd6f66) compares the ECO's database with the release it started from and passes only if the
+   cells, fill included, are the same cells in the same places (base layers), and the ports,
+   their pin shapes and their order on each edge and the outline are unchanged. ``equiv``
+   compares the ECO's netlist with the netlist synthesized from the new RTL. ``make
+   frozen-selftest`` of ebd6f66 moves one used spare cell by a site
+   (``tests/cases/frozen_bad/move_spare.tcl``) and must see ``frozen`` fail.
 6. The record moves with the new RTL (for 1.2.1 the synthesized cell count and the excepted
    endpoints of the new synchronizer): run ``signoff run signoff/wrp.toml --record``, commit
    ``runs/signoff.csv``, then run ``signoff run signoff/wrp.toml --release`` at that commit.
 
-Release 1.2.1 used 14 spares in 6 groups for ``CORE_STATUS[6]`` (``flow/eco/stream_stall.txt``)
-and left 786 (runs/metal_eco_release.rst, from the ECO picture's log). By region, with
-"west" west of the bank columns (mesh RAM, read master, AHB and frame control), "banks" between
-them and "east" east of them (lanes and packer), a group counted where its centre lies:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Groups
-     - Spares used
-     - Spares left
-   * - north west
-     - 8
-     - 0
-     - 128
-   * - south west
-     - 10
-     - 9 (groups 1 and 9, and group 17's BUFx8)
-     - 151
-   * - north banks
-     - 4
-     - 0
-     - 64
-   * - south banks
-     - 4
-     - 1 (group 20's BUFx8)
-     - 63
-   * - north east
-     - 12
-     - 4 (group 41's INVx1, NAND2 and BUFx8, and group 32's BUFx8)
-     - 188
-   * - south east
-     - 12
-     - 0
-     - 192
-
-Frame control and the AHB read path sit in the south-west, so a further fix to status or
-registers there draws on the same groups: groups 1 and 9 have 12 cells left each, with one
-spare flop left in group 1 and none in group 9 (the synchronizer took both).
+Release 1.2.1 used 14 spares in 6 groups for ``CORE_STATUS[6]`` (``flow/eco/stream_stall.txt``).
+Release 1.3 lays the RTL out again, with that logic in the netlist, so on its database no spare
+is in use: all 800 spares of the 50 groups are free (targets check, ninth pass).
 
 ``frozen`` proves that the base layers are unchanged, so the masks below M1 can be reused. It
 does not prove that the metal change is the one in the change list (``equiv``, the bench at

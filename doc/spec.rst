@@ -745,3 +745,6 @@ Release history
 * 1.2.1: ``CORE_STATUS[6]`` ``STREAM_STALL`` (Stream; interface specification, Registers),
   built from 14 spare cells of release 1.2 by a metal-only change: the base layers, ports,
   pins and outline are release 1.2's.
+* 1.3: a new layout of 1.2.1's function with the copy handshake mended: the core raises
+  ``copy_req`` only while it does not see the AHB reset (Configuration and commit). Clock,
+  outline, pins and spare groups unchanged, and no spare in use.

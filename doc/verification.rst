@@ -331,9 +331,8 @@ back-pressure, and 6 of 20 seeds failed that run. The fault no longer shows in a
 further seeds of the ``negx``, ``gaze``, ``origins`` and back-pressure runs. ``+seed=4`` stays
 in the ``negx`` run.
 
-Release 1.2.1's release run (runs/metal_eco_release.rst) ran this bench, with its
-``STREAM_STALL`` checks, on the RTL (``bench``, 16 of 16 items), and at gate level on the
-netlist synthesized from the new RTL and on the metal ECO's final netlist, each run from four
+Release 1.3's sign-off run (runs/ninth_pass.rst) ran this bench on the RTL (``bench``, 16 of
+16 items), and at gate level on the synthesized and the final netlists, each run from four
 initial states (``gatesim``, 24 of 24 items).
 
 Stream stall mutants
