@@ -199,6 +199,16 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - passes
      - 10,433 (signoff)
      - :doc:`metal_eco_release`
+   * - ninth full pass: release run of 1.3, the copy handshake mended, a new layout
+     - f0f256a (make signoff, empty build folder), record and release run at 8650cc3
+     - GDS; ECO; signoff run in both modes: SIGNOFF FAIL on record alone (new synthesis), then ``--record`` and ``--release``: SIGNOFF PASS, release true
+     - +15.6 (signoff, SS, func)
+     - 0
+     - +10.9 (signoff, FF)
+     - 0 after extra iterations; 0 detailed-route markers after seven passes
+     - passes
+     - 10,546 (signoff)
+     - :doc:`ninth_pass`
 
 Four records cover work on a signed database that ran no stage of the flow:
 :doc:`timing_models` (the late and early Liberty models of release 1.0.1),

@@ -8,7 +8,7 @@ sign-off run, the views, the stepper loop and the power split followed). The com
 f0f256a up to the record change no input of the flow (documents, the testbench and the
 Makefile's crossing bounds targets). Its sign-off run failed only ``record``, as a new
 synthesis must. A ``--record`` run wrote ``runs/signoff.csv``, and ``signoff run --release``
-ran at the commit that holds it (below).
+ran at the commit that holds it, 8650cc3 (below).
 
 What changed since release 1.2.1
 --------------------------------
@@ -69,6 +69,27 @@ more excepted endpoints was not traced. In 1.2.1 the first stage of ``STATUS`` b
 synchronizer was a spare flop outside the scan chains, and here it is a scan flop of the RTL.
 A second run with ``--record`` (``build/signoff/record``, 12:07 to 12:25) read SIGNOFF PASS
 (28 passed, the record not compared) and wrote these figures into ``runs/signoff.csv``.
+
+Release run
+-----------
+
+At 8650cc3 (the record, the pictures and this file's first form on top of the commits above),
+``signoff run signoff/wrp.toml -j 8 --release --out build/signoff/release`` ran from 12:25 to
+12:45 on the same database:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_cycles=35050 bench_pixels_per_lane_cycle=0.9349 synth_cells=72361 die_area_um2=23441
+            core_area_um2=22771 cell_area_um2=10546 wire_length_um=5.6174e+05 power_mw=59.618 period_ns=1
+            setup_slack_ns=0.015565 hold_slack_ns=0.010898 timed_endpoints=39456 exceptions=22
+            excepted_endpoints=2730 max_delays_ns=3 standard_cell_power_mw=22.794
+   SIGNOFF PASS wrp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``report.json`` reads verdict PASS and release true. Release 1.3 is 8650cc3.
+
+Figures
+-------
 
 Against release 1.2.1 (runs/metal_eco_release.rst) and release 1.2 (runs/eighth_pass.rst):
 
@@ -161,6 +182,10 @@ kept as ``runs/ninth_pass_units.png`` and ``runs/ninth_pass_clock.png``.
 Not checked
 -----------
 
-The crossing delays of the signed database were judged against their bounds only, as the
-``slack`` check does: the margins in the specification's table of handshake guards rest on
-the bounds, not on the routed delays. The cause of the 472 more hold buffers was not traced.
+Sign-off's ``slack`` check judges the crossings against their bounds, and the margins in the
+specification's table of handshake guards rest on those bounds, not on the routed delays. An
+ad hoc OpenSTA run on this database with the flow's own extraction at the slow corner (its
+script is not committed) read the routed delays well inside the bounds: ``copy_req`` 195 ps of
+1000 to its first stage, ``copy_ack`` 157, ``mesh_req`` 133 and ``mesh_ack`` 165 ps, and
+536 ps of slack from ``ahb_hresetn`` and 822 ps from ``core_rst_n`` against their 2000 ps
+bounds. The cause of the 472 more hold buffers was not traced.

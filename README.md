@@ -16,18 +16,16 @@ The picture shows the signed database without fill, its cells coloured by unit
 
 ## Status
 
-The design is **signed off** and released as 1.2.1 (ebd6f66, below): release 1.2's base
-layers, ports, pins and outline with a metal-only ECO that adds `CORE_STATUS[6]`
-`STREAM_STALL` from 14 spare cells. `signoff run --release` read SIGNOFF PASS with release
-true, `frozen` passing with 0 changes in the base layers, ports, pins, pin order and outline
-against release 1.2's database (runs/metal_eco_release.rst). Its figures: setup +21.9 ps, hold
-+9.8 ps at FF, power 59.225 mW and standard cells 22.401 mW on the reference workload
-(estimates on the macros' placeholder views), stepper loop +53.7 ps of setup at SS.
-
-Release 1.2 (32e5918) added 50 groups of spare cells to release 1.1 and was signed off from one
-`make signoff` in a fresh clone with an empty build folder (runs/eighth_pass.rst). The figures
-of the target table below come from release 1.1's fifth full pass unless they name another.
+The design is **signed off** and released as 1.3 (8650cc3, below): a new layout of release
+1.2.1's RTL with the copy handshake mended, so that a `COMMIT` in the first two `hclk` cycles
+after an AHB reset is no longer lost. `signoff run --release` read SIGNOFF PASS with release
+true (runs/ninth_pass.rst). Its figures: setup +15.6 ps, hold +10.9 ps at FF, power 59.62 mW
+and standard cells 22.79 mW on the reference workload (estimates on the macros' placeholder
+views), stepper loop +98.4 ps of setup at SS. The target table below gives them all.
 `signoff/pending` holds nothing.
+
+Release 1.2.1 (ebd6f66) was release 1.2's layout with a metal-only ECO. Its scripts stay in the
+tree but out of the build and CI, and run at ebd6f66 (Release 1.2.1, below).
 
 ## Releases
 
@@ -40,6 +38,93 @@ of the target table below come from release 1.1's fifth full pass unless they na
 | 1.2 | not released | seventh full pass at 38e6a43 (runs/seventh_pass.rst) | `signoff run`: SIGNOFF FAIL, `routing`, `drc`, `lvs` (the ECO's in-session extraction dropped the patch shapes); `clocks` passed |
 | 1.2 | 32e5918 | eighth full pass (runs/eighth_pass.rst) | `signoff run --release`: SIGNOFF PASS, 29 checks (goals and record among them), release true |
 | 1.2.1 | ebd6f66 | release 1.2's database with the metal ECO (runs/metal_eco_release.rst) | `signoff run --release`: SIGNOFF PASS, 30 checks (frozen against 1.2, goals and record among them), release true |
+| 1.3 | 8650cc3 | ninth full pass (runs/ninth_pass.rst) | `signoff run --release`: SIGNOFF PASS, 29 checks (goals and record among them), release true |
+
+## Targets
+
+The figures of release 1.3 (runs/ninth_pass.rst) against the requirements:
+
+| target | specification | measured | from |
+|---|---|---|---|
+| reference frame throughput | at least 0.8 pixels per lane per cycle | 0.9349 | full signoff run, ninth pass |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 16 of 16; lines 100%, branches 98.7%; mutants 30 of 30, control 19 of 20 | full signoff run, ninth pass |
+| commits around an AHB reset, crossings at their bounds | no commit lost | 0 of 50 lost in each of two runs; 2 of 50 on release 1.2.1's module | `make crossing-bounds crossing-bounds-selftest` |
+| gate-level bench, equiv, rtl, crossings, structure | pass | pass (gate level 24 of 24, equiv 9,341 registers) | full signoff run, ninth pass |
+| placed cells | about 50,000 (ceiling 100,000) | 72,361 synthesized; 78,777 cells in the signed database | targets check, ninth pass |
+| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.494), 55.81% | targets check, ninth pass |
+| SLVT share | at most 35% of cells | 3.2% of the signed cells | targets check, ninth pass |
+| scan | 16 chains through every flop | 16 chains, 9,324 flops, shift simulation passes, fails on broken chains | `make scan-shift scan-shift-selftest`, ninth pass |
+| setup, hold (extracted, 5% OCV) | met at SS and FF, both modes | setup +15.6 ps; hold +10.9 ps | full signoff run, ninth pass |
+| stepper loop | one 1.0 ns cycle | setup +98.4 ps SS, +346.8 TT, +483.7 FF; hold +71.2, +49.8, +36.6 ps | `make loop-corners`, ninth pass |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 44.3 ps; 42.1 ps at SS (0 of 728 port registers over), 30.7 TT, 25.7 FF | full signoff run, ninth pass |
+| routing, DRC, LVS | clean | 0 violations, 0 opens, 0 shorts; DRC passes; LVS (traced) 0 shorts, 0 opens | full signoff run, ninth pass |
+| slew, capacitance | 0.32 ns, Liberty | 0 pins over (worst 0.283 ns at SS) | full signoff run, ninth pass |
+| IR drop | 2% | 0.97% VDD, 0.98% VSS | full signoff run, ninth pass |
+| power | at most 64 mW on the reference workload (goal) | 59.62 mW on placeholder macro views, an estimate (split below) | full signoff run, ninth pass |
+| standard-cell power | at most 23.17 mW, release 1.0's (goal) | 22.79 mW | full signoff run, ninth pass |
+| timing models | safe for setup and hold | 0 probed checks optimistic by more than 1 ps | `make views-read`, ninth pass database |
+
+The sign-off's power check (workload `test=workload,case=ref`, functional mode, SS) splits the
+power by class:
+
+| class | release 1.0, fourth pass (mW) | release 1.1, fifth pass (mW) | release 1.3, ninth pass (mW) |
+|---|---|---|---|
+| macros | 62.15 = 47.15 from their own Liberty (45.74 internal) + 15.0 stated | 36.81 = 21.81 from their own Liberty (20.40 internal) + 15.0 stated | 36.82 = 21.82 from their own Liberty + 15.0 stated |
+| clock | 4.27 | 4.21 | 4.31 |
+| sequential | 6.42 | 6.48 | 6.43 |
+| combinational | 12.47 | 11.77 | 12.06 |
+| standard cells in all | 23.17 (leakage 0.91) | 22.46 (leakage 0.63) | 22.79 |
+| block | 85.32 | 59.27 | 59.62 |
+
+The check adds the specification's 1.5 mW a bank and 3 mW for the mesh RAM to what the kit's
+placeholder Liberty gives. That Liberty charges 1.345 pJ for each edge on a macro clock pin. In
+release 1.0 all 17 pins toggled every `core_clk` cycle, so each bank read 5.38 mW whatever it
+did; in release 1.1 the write clocks run in 7.7 to 10.5% of the workload's cycles, the read
+clocks in 85.2% and the mesh RAM's in 1.6%, and a bank reads 2.66 to 2.74 mW. The static drop
+is computed with these powers plus the stated ones (about 4.2 mW a bank in 1.1, 7.0 in 1.0),
+not the 1.5 mW that the specification takes for analysis, so the block's share of the 2% is an
+upper bound on these views.
+
+The block is flat, so flat timing across a hierarchy does not apply to it. The SDC sets no
+clock-path slew limit, so no own clock-slew script is needed; signoff's clocks check measures
+the 60 ps target. `make signoff` rebuilds every stage from a clean checkout, runs the timing
+ECO (`flow/tcl/eco.tcl`: the cells of every path under +10 ps move to their SLVT flavour, and
+cells with more than 60 ps (SLVT) or 100 ps (LVT) of setup slack one flavour slower; the
+flavours have the same size and pins, so nothing is routed again), then the four-state check, the targets
+check, the crossing bounds sweep and its self-test, the scan shift simulation and its self-test,
+the loop report, the layout pictures, the
+full `signoff run` on the ECO's database, the hand-off views with their read and its self-test,
+and the power split by unit.
+
+## Release 1.3
+
+Release 1.3 is commit 8650cc3. Its database is the ninth full pass (runs/ninth_pass.rst): one
+`make signoff` in the checkout at f0f256a with an empty build folder. The record (`signoff run
+--record`), the pictures and the run record were committed as 8650cc3, and `signoff run
+--release` ran there on the same database.
+
+Release 1.3 mends the copy handshake, which could lose a `COMMIT` made in the first two
+`hclk` cycles after an AHB reset when the crossings ran at their SDC bounds. The core now
+raises `copy_req` only while it does not see the AHB reset (specification, Configuration and
+commit). The AHB side and its wait states do not change. runs/ninth_pass.rst gives the cause.
+
+* The specification's new table (Configuration and commit, Handshake guards) works each guard
+  that waits out a stale handshake level after a reset against the SDC's bounds and the
+  minimum reset lengths. Each keeps 1.0 ns or more.
+* `make crossing-bounds` binds a model into `wrp_config_sync` that moves every first
+  synchronizer stage's input to exactly its SDC bound, and runs the bench's `reset_commit`
+  sweep (a frame start in each of 25 core cycles around the end of an AHB reset, a commit at
+  the first or second `hclk` edge after it). No commit of 50 is lost in either run. On
+  release 1.2.1's module (`make crossing-bounds-selftest`) 2 of 50 are lost in each run, and
+  the check fails as it must (doc/verification.rst, Crossings at their bounds).
+* `CORE_STATUS[6]` `STREAM_STALL` is now RTL logic in the layout, with no spare cell in use.
+  The floorplan and targets checks judge the starting utilization on this RTL's synthesis:
+  55.81% (72,361 cells).
+* Against release 1.2.1: setup +15.6 ps (+21.9), hold +10.9 ps at FF (+9.8), power 59.62 mW
+  (59.23), standard cells 22.79 mW (22.40, goal at most 23.17), core_clk port skew 42.1 ps at
+  SS (40.9), worst clock pin 44.3 ps at TT (35.9), the stepper loop +98.4, +346.8 and +483.7 ps
+  of setup at SS, TT and FF (+53.7, +320.3, +470.9), cell area 10,546 um2 (10,433) and hold
+  buffers 3,864 (3,392). Neither the power rise nor the extra hold buffers was traced.
 
 ## Release 1.2.1
 
@@ -55,8 +140,12 @@ reset, and read through the same synchronized status path as bits 0 to 5 (specif
 Stream; interface specification, Registers). Software can then tell a frame slowed by the
 compositor from one slowed by the read master. The stream and its test vectors do not change.
 
-It is built as a metal-only ECO on release 1.2's signed database, which `make` rebuilds from
-release 1.2's own files (32e5918, extracted by `git archive` into `build/release-1.2`):
+It was built as a metal-only ECO on release 1.2's signed database, which `make` at ebd6f66
+rebuilds from release 1.2's own files (32e5918, extracted by `git archive` into
+`build/release-1.2`). Release 1.3 lays the RTL out again, so the present `make` has no metal
+stage. `flow/tcl/metal_eco.tcl`, `flow/eco/stream_stall.txt` and
+`tests/cases/frozen_bad/move_spare.tcl` stay in the tree, out of the build and CI, and run at
+ebd6f66 (`make metal` and `make frozen-selftest` there):
 
 * `flow/eco/stream_stall.txt` is the change list, one connection change a line, written from the
   RTL diff: 37 connections on 27 nets, 14 spare cells in 6 groups (the stall term beside the
@@ -219,60 +308,10 @@ pass asked for no RTL change: its misses are physical. The second pass's setup m
 multiplexers, with no change of function. Release 1.1's macro clock gates (8f10b24) did too,
 for power, with no change of function.
 
-| target | specification | measured | from |
-|---|---|---|---|
-| reference frame throughput | at least 0.8 pixels per lane per cycle | 0.9349 | full signoff run, fifth pass |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 16 of 16; lines 100%, branches 98.7%; mutants 30 of 30, control 19 of 20 | full signoff run, fifth pass |
-| gate-level bench, equiv, rtl, crossings, structure | pass | pass (gate level 24 of 24) | full signoff run, fifth pass |
-| placed cells | about 50,000 (ceiling 100,000) | 71,915 synthesized; 76,107 cells in the signed database | targets check, fifth pass |
-| outline | about 3:2, 56% starting utilization | die 187.11 x 125.28 um (1.494), 55.62% | targets check, fifth pass |
-| SLVT share | at most 35% of cells | 3.2% of the signed cells | targets check, fifth pass |
-| scan | 16 chains through every flop | 16 chains, 9,321 flops, shift simulation passes, fails on broken chains | `make scan-shift scan-shift-selftest`, fifth pass |
-| setup, hold (extracted, 5% OCV) | met at SS and FF, both modes | setup +12.3 ps; hold +9.9 ps | full signoff run, fifth pass |
-| stepper loop | one 1.0 ns cycle | setup +27.4 ps SS, +304.8 TT, +465.3 FF; hold +96.1, +65.7, +46.5 ps | `make loop-corners`, fifth pass |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 39.8 ps; 42.6 ps at SS (0 of 730 port registers over), 34.5 TT, 29.8 FF | full signoff run, fifth pass |
-| routing, DRC, LVS | clean | 0 violations, 0 opens, 0 shorts; DRC passes; LVS (traced) 0 shorts, 0 opens | full signoff run, fifth pass |
-| slew, capacitance | 0.32 ns, Liberty | 0 pins over (worst 0.308 ns at SS) | full signoff run, fifth pass |
-| IR drop | 2% | 0.97% VDD, 0.98% VSS | full signoff run, fifth pass |
-| power | at most 64 mW on the reference workload (goal) | 59.27 mW on placeholder macro views, an estimate (split below; 85.32 in release 1.0) | full signoff run, fifth pass |
-| standard-cell power | at most 23.17 mW, release 1.0's (goal) | 22.46 mW | full signoff run, fifth pass |
-| timing models | safe for setup and hold | 0 probed checks optimistic by more than 1 ps | `make views-read`, fifth pass database |
-
-The sign-off's power check (workload `test=workload,case=ref`, functional mode, SS) splits the
-power by class:
-
-| class | release 1.0, fourth pass (mW) | release 1.1, fifth pass (mW) |
-|---|---|---|
-| macros | 62.15 = 47.15 from their own Liberty (45.74 internal) + 15.0 stated | 36.81 = 21.81 from their own Liberty (20.40 internal) + 15.0 stated |
-| clock | 4.27 | 4.21 |
-| sequential | 6.42 | 6.48 |
-| combinational | 12.47 | 11.77 |
-| standard cells in all | 23.17 (leakage 0.91) | 22.46 (leakage 0.63) |
-| block | 85.32 | 59.27 |
-
-The check adds the specification's 1.5 mW a bank and 3 mW for the mesh RAM to what the kit's
-placeholder Liberty gives. That Liberty charges 1.345 pJ for each edge on a macro clock pin. In
-release 1.0 all 17 pins toggled every `core_clk` cycle, so each bank read 5.38 mW whatever it
-did; in release 1.1 the write clocks run in 7.7 to 10.5% of the workload's cycles, the read
-clocks in 85.2% and the mesh RAM's in 1.6%, and a bank reads 2.66 to 2.74 mW. The static drop
-is computed with these powers plus the stated ones (about 4.2 mW a bank in 1.1, 7.0 in 1.0),
-not the 1.5 mW that the specification takes for analysis, so the block's share of the 2% is an
-upper bound on these views.
-
-The block is flat, so flat timing across a hierarchy does not apply to it. The SDC sets no
-clock-path slew limit, so no own clock-slew script is needed; signoff's clocks check measures
-the 60 ps target. `make signoff` rebuilds every stage from a clean checkout, runs the timing
-ECO (`flow/tcl/eco.tcl`: the cells of every path under +10 ps move to their SLVT flavour, and
-cells with more than 60 ps (SLVT) or 100 ps (LVT) of setup slack one flavour slower; the
-flavours have the same size and pins, so nothing is routed again), then the four-state check, the targets
-check, the scan shift simulation and its self-test, the loop report, the layout pictures, the
-full `signoff run` on the ECO's database, the hand-off views with their read and its self-test,
-and the power split by unit.
-
 ## Hand-off views
 
 `make views` writes the views into `build/views` from the signed database (`VIEWS_ODB`, by
-default release 1.2.1's metal ECO, `build/flow/results/asap7/wrp/metal/6_final.odb`) and the sign-off run's parasitics (`VIEWS_SPEF_DIR`, by
+default the timing ECO's, `build/flow/results/asap7/wrp/eco/6_final.odb`) and the sign-off run's parasitics (`VIEWS_SPEF_DIR`, by
 default `build/signoff/full/parasitics`). None is committed. `make signoff` builds them after
 the sign-off run.
 
@@ -305,7 +344,8 @@ wrong model, which must fail. `make model` prints the throughput estimate of the
 and writes the test cases into `tests/cases`, and `make cases-check` fails if the committed
 cases differ from what the model writes now. The self-checking testbench (`tb/wrp_tb.sv`, top
 `wrp_tb`) runs through the sign-off: `make bench-signoff` builds it with Verilator and runs the
-twelve runs listed in design.json. Each run compares every stream beat with the model's expected
+twelve runs listed in design.json. A thirteenth, `reset_commit`, needs the crossing delay
+model and runs through `make crossing-bounds`. Each run compares every stream beat with the model's expected
 stream and checks the AXI, sideband, AHB and reset rules of the interface specification. The
 `workload` run also measures pixels per lane per cycle (at least 0.8). The same command runs
 coverage and mutants. The full `signoff run` repeats the bench on the synthesized and final
@@ -322,7 +362,7 @@ shift simulation.
 | `tb/` | self-checking testbench, four-state reset check, macro and ICG simulation models |
 | `tests/` | generated test cases (`tests/cases`) and the project's own checks (`tests/checks`) |
 | `constraints/` | SDC by mode (`wrp_func.sdc`, `wrp_shift.sdc`) |
-| `flow/` | the physical flow: ORFS stages driven by `flow/flow.mk`, with our Tcl hooks; `flow/eco/` holds the metal ECO's change list |
+| `flow/` | the physical flow: ORFS stages driven by `flow/flow.mk`, with our Tcl hooks; `flow/eco/` holds release 1.2.1's metal ECO change list, which runs at ebd6f66 |
 | `signoff/` | sign-off configuration and the specification's limits; open items would stand in `pending` (none now) |
 | `runs/` | run table, run records and the layout pictures |
 
@@ -338,7 +378,7 @@ missing.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test command: `make -j 8 ci` without ORFS's stage reports (runs/ci_time.rst) |
-| `make ci` | model checks, case freshness, lint, four-state reset check and its failing self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check (starting utilization on release 1.2's synthesized netlist, which it synthesizes from 32e5918's files) and its failing self-test, `signoff run --early` on the placed database |
+| `make ci` | model checks, case freshness, lint, four-state reset check and its failing self-test, the crossing bounds sweep and its failing self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check and its failing self-test, `signoff run --early` on the placed database |
 | `make model` | the throughput estimate and the test cases |
 | `make synth floorplan place cts route final eco` | the flow stage by stage, each rerun when its inputs' content changes; `eco` is the timing ECO on the routed database (Vt swaps on setup paths and on late port registers' clock paths), the last stage of `make signoff` |
 | `make flow-heat` | cell density and estimated congestion of the south-west corner after global route |
@@ -347,7 +387,6 @@ missing.
 | `make power-by-unit`, `make power-by-unit-selftest` | sign-off's power split by unit and class with clock-gating coverage, and its failing self-test |
 | `make flow-pictures` | the pictures of the signed database without fill (`runs/wrp_units.png`, `runs/wrp_clock.png`) |
 | `make loop-place`, `make loop-final` | the stepper loop's worst paths at the slow and fast corners |
-| `make metal` | release 1.2.1's metal-only ECO (`flow/eco/stream_stall.txt`) on release 1.2's signed database, which it first builds from 32e5918's files in `build/release-1.2` |
-| `make frozen-selftest` | the frozen check on a wrong metal ECO (one used spare cell moved by a site), which must fail |
+| `make crossing-bounds`, `make crossing-bounds-selftest` | the bench's `reset_commit` sweep with the crossings at their SDC bounds, and the same on release 1.2.1's module, which must fail |
 | `make stall-mutants`, `make stall-mutants-selftest` | the own mutants of the stream stall flag, each of which the bench must catch, and their failing self-test |
-| `make signoff` | every stage to GDS, release 1.2.1's metal ECO, the project's own checks, the full sign-off run, then the views |
+| `make signoff` | every stage to GDS, the timing ECO, the project's own checks, the full sign-off run, then the views |
