@@ -156,8 +156,8 @@ ebd6f66 (`make metal` and `make frozen-selftest` there):
   are 495 um long. `make metal` (`flow/tcl/metal_eco.tcl`) applies it, routes the
   touched nets again incrementally, and writes the new SPEF, netlist and GDS; it stops if a cell
   was added, removed, moved, resized or swapped.
-* `signoff/wrp.toml` freezes the base: `[frozen]` starts at release 1.2's
-  `eco/6_final.odb` and keeps `base_layers`, `ports`, `pins`, `pin_order` and `outline`;
+* `signoff/wrp.toml` at ebd6f66 froze the base: `[frozen]` started at release 1.2's
+  `eco/6_final.odb` and kept `base_layers`, `ports`, `pins`, `pin_order` and `outline`;
   `frozen` read 0 changes in each. `equiv` compares the ECO's netlist with the netlist
   synthesized from the new RTL (9,341 registers). `make frozen-selftest` moves one used spare
   by a site, and `frozen` fails on it as it must.
@@ -172,7 +172,7 @@ ebd6f66 (`make metal` and `make frozen-selftest` there):
 * The new paths meet timing with spare cells only: the flag's register reads +49.3 ps of setup
   at SS and +30.0 ps of hold at FF, the synchronizer's second stage +27.5 ps of hold at FF, and
   the worst slew on a new net is 73.6 ps at SS (runs/metal_eco_release.rst, New paths).
-* 786 spares are left in 50 groups; the integration notes list them by region.
+* 786 spares were left in 50 groups. On release 1.3's layout all 800 are free.
 
 ![metal ECO: the change list's wires over the spare groups](runs/wrp_eco.png)
 
