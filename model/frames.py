@@ -141,3 +141,21 @@ def wide_case():
         eyes=(EyeConfig(0, 8, EYE0_BASES, REFERENCE_FOVEA, REFERENCE_MID),
               EyeConfig(96, 16, EYE1_BASES, (24, 0, 32, 1), (8, 0, 32, 1))))
     return Case("wide", 1, config, mesh, used, "the widest frame, 32 tiles on 16 cells, eye 1")
+
+
+def bottom_case():
+    # The last row of every plane, and the quarter plane's last column. Cell 0 runs rows 370 to
+    # 402: its fovea tile (0, 1) has a plane 0 box down to row 399 and its mid tile (1, 1) a
+    # plane 1 box down to row 199, both with positions below them. Cell 1 is periphery on the
+    # quarter plane: tile (2, 0) reaches quarter row 100, one past the last, with its pixels in
+    # row 99 weighted towards the row below, and the tiles of row 1 lie wholly below the plane.
+    # Tiles (3, 0) and (3, 1) reach quarter column 200, one past the last.
+    cells = [hand_cell(100.0, 370.0, ux=1.0, vx=0.05, vy=1.0),
+             hand_cell(740.0, 392.3, ux=1.0, vx=0.02, vy=0.5)]
+    mesh = empty_mesh()
+    used = place_cells(mesh, 40, cells)
+    config = FrameConfig(
+        tiles_x=4, tiles_y=2, plane_sizes=PLANE_SIZES, strides=STRIDES,
+        eyes=(EyeConfig(40, 2, EYE0_BASES, (0, 0, 1, 2), (0, 0, 2, 2)),
+              EyeConfig(64, 8, EYE1_BASES, REFERENCE_FOVEA, REFERENCE_MID)))
+    return Case("bottom", 0, config, mesh, used, "the last row of every plane, the quarter plane's last column, eye 0")

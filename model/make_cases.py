@@ -5,7 +5,7 @@ from collections import Counter
 import os
 from pathlib import Path
 
-from frames import gaze_case, negx_case, origins_case, reference_case, small_case, wide_case
+from frames import bottom_case, gaze_case, negx_case, origins_case, reference_case, small_case, wide_case
 from lens import field_margins
 from wrp_model import (LANES, fetch_beats, frame_cycles, group_schedule, register_writes, run_frame,
                        stream_beats, tile_coords, footprint, unpack_cell)
@@ -112,7 +112,7 @@ def main():
     fit_summary("ref", cells, report)
     small, report = small_case()
     fit_summary("small", [unpack_cell(small.mesh[w: w + 2]) for w in small.used[::2]], report)
-    for case in (reference, small, origins_case(), negx_case(), gaze_case(), wide_case()):
+    for case in (reference, small, origins_case(), negx_case(), gaze_case(), wide_case(), bottom_case()):
         tiles = run_frame(case.config, case.mesh, case.eye)
         write_case(case, tiles)
         coverage(case, tiles)
