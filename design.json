@@ -57,7 +57,7 @@
       "+test=registers +case=small +seed=3",
       "+test=frame +case=origins +seed=1",
       "+test=frame +case=negx +seed=4",
-      "+test=frame +case=gaze +seed=2",
+      "+test=frame +case=gaze +seed=2 +case2=bottom",
       "+test=axi_error +case=small +seed=5",
       "+test=overrun +case=wide +seed=6",
       "+test=resets +case=small +seed=7",

@@ -147,6 +147,7 @@ module wrp_tb;
   // Run settings
   string test_name = "workload";
   string case_name = "ref";
+  string second_case = "";
   int unsigned seed = 1;
   real period_ns = 1.0;
 
@@ -431,6 +432,7 @@ module wrp_tb;
   bit frame_complete = 0;
   int frame_old_config = CFG_NONE;
   int frame_new_config = CFG_NONE;
+  int frame_alt_config = CFG_NONE;
   int frame_rule = SWAP_EITHER;
   int frame_config = CFG_NONE;
   logic frame_eye = 1'b0;
@@ -612,6 +614,10 @@ module wrp_tb;
       if (frame_rule == SWAP_NEVER && swap_count != 0)
         fail("sb_region_swap at a frame start that had no configuration to apply");
       frame_config = swap_count != 0 ? frame_new_config : frame_old_config;
+      // A swap that may apply either of two snapshots: the read attributes tell them apart
+      if (swap_count != 0 && frame_alt_config != CFG_NONE && frame_ar_count > 0 &&
+          frame_ar_attributes == config_axi[frame_alt_config])
+        frame_config = frame_alt_config;
       if (frame_config == CFG_NONE)
         fail("frame ran although no configuration was valid");
       if (frame_ar_count > 0 && frame_ar_attributes != config_axi[frame_config])
@@ -919,6 +925,7 @@ module wrp_tb;
   task automatic open_frame(input int old_config, input int new_config, input int rule);
     frame_old_config = old_config;
     frame_new_config = new_config;
+    frame_alt_config = CFG_NONE;
     frame_rule = rule;
     frame_config = CFG_NONE;
     frame_eye = case_eye;
@@ -1152,6 +1159,8 @@ module wrp_tb;
   task automatic test_frame();
     power_on();
     load_script();
+    random_tready = 0;
+    axi_gaps = 0;
     group_check = 1;
     run_frame(CFG_NONE, CFG_CASE, SWAP_MUST, "frame");
     check_core_status(core_status_after(0, 0), 7'h7F, "after the frame");
@@ -1794,7 +1803,8 @@ module wrp_tb;
              DROP_STEPS, first_taken);
   endtask
 
-  // AHB reset in each cycle of the commit handshake, and commits racing the frame start
+  // AHB reset in each cycle of the commit handshake, commits racing the frame start, and commits
+  // racing the copy of a pending one
   localparam int RACE_STEPS = 40;
 
   task automatic test_commit_ahb();
@@ -1806,6 +1816,8 @@ module wrp_tb;
     int determined;
     real commit_done_time;
     int used_before;
+    int first;
+    int second_taken;
 
     power_on();
     load_script();
@@ -1871,8 +1883,53 @@ module wrp_tb;
       end
       active = fresh;
     end
-    check_core_status(core_status_after(0, 0), 7'h7F, "after the sweeps");
     $display("commit_ahb: %0d of %0d racing commits taken by their frame", used_before, RACE_STEPS);
+
+    // Commit writes racing the copy of a pending snapshot. The other configuration is committed
+    // and pending before the frame start, and the working set, back at the active configuration,
+    // is committed again from well before the start to past the copy. The copy takes the snapshot
+    // that is pending when the AHB side grants it, and a commit during the copy waits until it
+    // ends. So the frame runs on the second commit only if that commit completed before the grant,
+    // and then nothing is left pending. Otherwise it runs on the first, and the second stays
+    // pending for the next frame.
+    second_taken = 0;
+    for (int delay = 0; delay < RACE_STEPS; delay++) begin
+      first = active == CFG_CASE ? CFG_CROP : CFG_CASE;
+      commit_config(first);
+      check_status(STATUS_PENDING, 1, "after the first commit");
+      write_config(active);
+      open_frame(active, first, SWAP_MUST);
+      frame_alt_config = active;
+      commit_done_time = 0.0;
+      fork
+        begin
+          #(8.0);
+          pulse_frame_start(case_eye);
+        end
+        begin
+          #(0.5 * delay);
+          ahb_write(REG_CTRL, 32'd1);
+          commit_done_time = $realtime;
+        end
+      join
+      wait_frame($sformatf("frame with a second commit done %0.1f ns after its start, the first pending",
+                           commit_done_time - frame_start_time));
+      if (frame_config == active) begin
+        second_taken++;
+        check_status(STATUS_PENDING, 0, $sformatf("after a frame that ran on the second of two commits, done %0.1f ns after its start",
+                                                  commit_done_time - frame_start_time));
+      end else begin
+        if (commit_done_time < frame_start_time)
+          fail($sformatf("the frame ran on the first of two commits, the second done %0.1f ns before its start",
+                         frame_start_time - commit_done_time));
+        check_status(STATUS_PENDING, 1, $sformatf("after a frame that ran on the first of two commits, the second done %0.1f ns after its start",
+                                                  commit_done_time - frame_start_time));
+        run_frame(first, active, SWAP_MUST, "frame on the second commit, which waited for the copy");
+      end
+    end
+    check_core_status(core_status_after(0, 0), 7'h7F, "after the sweeps");
+    $display("commit_ahb: %0d of %0d second commits racing the copy of a pending one taken by its frame",
+             second_taken, RACE_STEPS);
   endtask
 
   // Frame start in each core cycle around the end of an AHB reset, with a commit in the first or
@@ -2029,6 +2086,10 @@ module wrp_tb;
       ;
     if ($value$plusargs("seed=%d", seed))
       ;
+    if ($value$plusargs("case2=%s", second_case))
+      ;
+    if (second_case != "" && test_name != "frame")
+      fail("+case2 is taken by the frame run alone");
     if ($value$plusargs("period_ns=%f", period_ns))
       ;
     random_state = {seed ^ 32'h2545_F491, 32'h9E37_79B9 ^ (seed * 32'h0101_0101)};
@@ -2066,6 +2127,13 @@ module wrp_tb;
       "frame": begin
         watchdog_cycles = 300000;
         test_frame();
+        // A second case, from a power-on reset
+        if (second_case != "") begin
+          case_name = second_case;
+          $display("cycle %0d: case %s", cycle, case_name);
+          read_case();
+          test_frame();
+        end
       end
       "registers": begin
         watchdog_cycles = 200000;
