@@ -2,7 +2,7 @@
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model model-check cases-check lint xcheck xcheck-selftest stall-mutants stall-mutants-selftest crossing-bounds crossing-bounds-selftest bench-signoff early ci signoff help
+.PHONY: all model model-check cases-check lint xcheck xcheck-selftest stall-mutants stall-mutants-selftest listed-mutants listed-mutants-selftest crossing-bounds crossing-bounds-selftest bench-signoff early ci signoff help
 
 all: place
 
@@ -25,7 +25,7 @@ cases-check:
 	rm -rf build/cases
 	mkdir -p build/cases
 	WRP_CASES_DIR=$(CURDIR)/build/cases $(PYTHON) model/make_cases.py > build/cases/make_cases.log
-	for case in ref small origins negx gaze wide; do \
+	for case in ref small origins negx gaze wide bottom; do \
 		diff -r -q tests/cases/$$case build/cases/$$case || { echo "tests/cases/$$case is stale"; exit 1; }; \
 	done
 
@@ -47,6 +47,14 @@ stall-mutants:
 stall-mutants-selftest:
 	tests/checks/stall_mutants_selftest.sh
 
+# Listed mutants of the plane edge clamps and the commit's copy wait, each of
+# which some run of the bench must catch
+listed-mutants:
+	tests/checks/listed_mutants.sh
+
+listed-mutants-selftest:
+	tests/checks/listed_mutants_selftest.sh
+
 # Commits around the end of an AHB reset with the clock domain crossings at
 # their SDC bounds, and the same sweep on the module that lost them
 crossing-bounds:
@@ -63,12 +71,12 @@ bench-signoff:
 early: $(FLOW_STAMPS)/place.done
 	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci: model-check cases-check lint xcheck xcheck-selftest crossing-bounds crossing-bounds-selftest bench-signoff place floorplan-check floorplan-check-bad early
+ci: model-check cases-check lint xcheck xcheck-selftest crossing-bounds crossing-bounds-selftest listed-mutants listed-mutants-selftest bench-signoff place floorplan-check floorplan-check-bad early
 
 # Every stage to GDS, the project's own checks, then the whole sign-off run
 # The hand-off views read the sign-off run's extraction, so they follow it
 # whatever its verdict, and the verdict is make's status.
-signoff: $(FLOW_SIGNED_DONE) xcheck crossing-bounds crossing-bounds-selftest targets-check scan-shift scan-shift-selftest loop-final \
+signoff: $(FLOW_SIGNED_DONE) xcheck crossing-bounds crossing-bounds-selftest listed-mutants listed-mutants-selftest targets-check scan-shift scan-shift-selftest loop-final \
 		flow-image-final flow-pictures
 	signoff run signoff/wrp.toml -j $(SIGNOFF_CORES) --out build/signoff/full; \
 		status=$$?; $(MAKE) --no-print-directory views views-read views-read-selftest loop-corners \
