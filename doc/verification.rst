@@ -3,7 +3,9 @@ Passionflower-WRP verification
 
 The top-level testbench checks ``wrp`` at its ports against the specification and the
 interface specification. It was written from those two documents and the port list, without the
-RTL, by someone other than the RTL's authors. The expected pixels come from the reference model,
+RTL, by someone other than the RTL's authors. The ``bottom`` case and the sweep of second
+commits in the ``commit_ahb`` run were added later, with the RTL at hand, for the listed mutants
+below; their expected outcomes follow the specification. The expected pixels come from the reference model,
 which writes each test case into ``tests/cases``. The bench is ``tb/wrp_tb.sv`` (top module
 ``wrp_tb``), and Verilator builds it with ``--binary --timing`` together with the RTL and the macro
 models in ``tb/models``. Every run below is one entry of plusargs in ``design.json``, and the
@@ -53,8 +55,9 @@ blocks of that same edge, which would move every input one cycle early.
 ``+case=NAME`` selects ``tests/cases/NAME``. The bench replays ``ahb.hex`` through the AHB master,
 takes the eye and the counts from ``frame.hex``, compares the stream with ``expect.hex`` and the
 beat spacing with ``groups.hex``. A missing file, a short or overlong one, or counts that do not
-agree with the ``FRAME`` register fail the run. Randomness comes from the bench's own generator,
-seeded by ``+seed`` (default 1).
+agree with the ``FRAME`` register fail the run. ``+case2=NAME``, which only the frame run takes,
+runs the frame test a second time on ``tests/cases/NAME``, from a power-on reset of both domains.
+Randomness comes from the bench's own generator, seeded by ``+seed`` (default 1).
 
 Checks in every run
 -------------------
@@ -142,9 +145,13 @@ Runs
      - Tiles with a negative x difference and row straddles, bit-exact, with the cycles of every
        group compared with the model's anchor rule.
      - DR-02
-   * - ``+test=frame +case=gaze +seed=2``
+   * - ``+test=frame +case=gaze +seed=2 +case2=bottom``
      - Plane fallback near the frame edges, positions beyond the plane edges, a tile wholly
        outside the plane and a quarter-plane box cut to 40 x 24. ``CORE_STATUS.BOX_OVERFLOW`` set.
+       Then the ``bottom`` case: boxes down to the last row of each of the three planes with
+       positions below it, two quarter-plane tiles wholly below the plane, and two reaching one
+       column past the quarter plane's last. The read check rejects any row or column outside
+       the plane.
      -
    * - ``+test=axi_error +case=small +seed=5``
      - SLVERR on one burst and DECERR on another. The frame completes bit-exact with the data as
@@ -192,7 +199,9 @@ Runs
        cycle). The frame completes whole in the configuration that the region swap names, and
        the commit is no longer pending. Then commit writes racing the frame start over 40 steps
        of 0.5 ns: a commit done before the start must be taken, a later one is taken or stays
-       pending for the next frame.
+       pending for the next frame. Then the same 40 steps with the other configuration already
+       committed and pending at the frame start, and the second commit writing the active
+       configuration back (see below).
      - DR-06, DR-07
 
 DR-11 concerns the power grid and is covered by the flow, not by the bench.
@@ -240,8 +249,22 @@ Outcomes in the commit sweeps
      - Taken by the frame, with ``sb_region_swap``.
    * - Commit done later
      - Taken by the frame, or left pending and taken by the next frame start.
+   * - Second commit done before the frame start, with a first one pending
+     - The frame runs on the second, with ``sb_region_swap``, and nothing is left pending.
+   * - Second commit done later, with a first one pending
+     - The frame always swaps. It runs on the second only if that commit completed before the
+       AHB side granted the copy, and then ``STATUS.PENDING`` reads 0. Otherwise it runs on the
+       first, ``STATUS.PENDING`` reads 1, and the next frame start applies the second.
 
 After each point ``STATUS.PENDING`` must read as the outcome predicts.
+
+With a first commit pending, a region swap may apply either configuration, so the bench tells
+them apart by the ``ARCACHE`` and ``ARPROT`` of the frame's reads, which differ in every bit,
+and then checks the whole stream against that configuration. The copy takes the snapshot that is
+pending at the grant, and a commit during the copy waits until the copy ends (specification,
+Configuration and commit). A commit that completed in the cycle of the grant without waiting
+would replace the snapshot under the copy while leaving the pending flag set, so the frame would
+run on the second commit with ``STATUS.PENDING`` still 1.
 
 The dropped frame starts of the ``commit_core`` run test that the core waits for ``copy_ack`` to
 fall before it asks for the next copy. Both resets first leave no valid configuration and
@@ -269,7 +292,8 @@ Results
 -------
 
 All twelve runs were made on the RTL of ``design.json`` with ``+period_ns=1.0``. Each time is
-the wall-clock time of the run alone on the build machine, and together they take 4.7 s. The
+the wall-clock time of the run on the build machine, one run at a time while the layout flow ran
+beside them on eight threads, and together they take 4.7 s. The
 workload run gives 35,050 cycles for the reference frame, 0.935 pixels per lane per cycle, against
 35,013 cycles (0.936) in the model's estimate. The longest AHB wait seen in any run is 7 ``hclk``
 cycles. In every frame with ``tready`` held high, each group took exactly the model's count, with
@@ -283,44 +307,48 @@ no extra cycle at any row start.
      - Seconds
    * - ``test=workload,case=ref``
      - pass, figure 0.9349
-     - 0.28
+     - 0.29
    * - ``test=backpressure,case=ref,seed=3``
      - pass
-     - 2.20
+     - 1.88
    * - ``test=registers,case=small,seed=3``
      - pass
-     - 0.07
+     - 0.06
    * - ``test=frame,case=origins,seed=1``
      - pass
-     - 0.20
+     - 0.17
    * - ``test=frame,case=negx,seed=4``
      - pass
-     - 0.13
-   * - ``test=frame,case=gaze,seed=2``
+     - 0.10
+   * - ``test=frame,case=gaze,seed=2,case2=bottom``
      - pass
-     - 0.23
+     - 0.28
    * - ``test=axi_error,case=small,seed=5``
      - pass
-     - 0.08
+     - 0.06
    * - ``test=overrun,case=wide,seed=6``
      - pass
      - 0.08
    * - ``test=resets,case=small,seed=7``
      - pass
-     - 0.17
+     - 0.19
    * - ``test=first_cycle,case=small,seed=8``
      - pass
-     - 0.07
+     - 0.09
    * - ``test=commit_core,case=small,seed=9``
      - pass
-     - 0.59
+     - 0.56
    * - ``test=commit_ahb,case=small,seed=10``
      - pass
-     - 0.60
+     - 0.91
 
 The runs also pass with ``core_clk`` at 0.8, 1.3 and 2.0 ns. They pass as well when built with
 ``--x-initial unique`` and started from three random initial states. Every randomized run passes
-with 30 further seeds. In the dropped frame starts of the ``commit_core`` run, the second frame
+with 30 further seeds. The two runs that the listed mutants changed, the ``gaze`` and ``bottom``
+frame run and the ``commit_ahb`` run, were made again in their present form at those three
+periods, from three random initial states (``+verilator+rand+reset+2`` with
+``+verilator+seed+1`` to ``3``) and with seeds 101 to 130, and pass every time. In each of those
+30 seeds 21 of the 40 second commits were taken by their frame. In the dropped frame starts of the ``commit_core`` run, the second frame
 start is ignored at the first step for 21 of those seeds and at no step for the other 9, and the
 core takes it at every later step.
 
@@ -331,8 +359,8 @@ back-pressure, and 6 of 20 seeds failed that run. The fault no longer shows in a
 further seeds of the ``negx``, ``gaze``, ``origins`` and back-pressure runs. ``+seed=4`` stays
 in the ``negx`` run.
 
-Release 1.3's sign-off run (runs/ninth_pass.rst) ran this bench on the RTL (``bench``, 16 of
-16 items), and at gate level on the synthesized and the final netlists, each run from four
+Release 1.3's sign-off run (runs/ninth_pass.rst) ran the bench as it was at 8650cc3, without
+the ``bottom`` case and the sweep of second commits, on the RTL (``bench``, 16 of 16 items), and at gate level on the synthesized and the final netlists, each run from four
 initial states (``gatesim``, 24 of 24 items).
 
 Stream stall mutants
@@ -381,6 +409,63 @@ All seven were caught, and the run took 4.5 minutes with four build jobs. The sa
 after release 1.2.1's merge (2c139ce's RTL and bench) caught all seven again, and the
 self-test failed on both bad inputs as it must. The check is not part
 of ``make ci``, since each mutant needs its own bench build.
+
+Listed mutants
+--------------
+
+Two one-line faults passed every run of the bench: the quarter plane's last row taken as
+``H + 1`` instead of ``H - 1`` in the scheduler's box clamp, and ``COPY_BUSY`` made the AND
+instead of the OR of the synchronized ``copy_req`` and ``copy_ack``. No case had a quarter-plane
+box that reached the plane's last row, and no commit sweep had a commit pending at the frame
+start, without which a commit in the cycle of the grant ends as it would after waiting. The
+``bottom`` case and the sweep of second commits in the ``commit_ahb`` run are the tests that
+they lacked. A probe of the same clamp for the other planes and for the widths found a third
+fault that passed every run, the quarter plane's last column taken as ``W + 1``, since no case
+reached that column either; the ``bottom`` case now does.
+
+``make listed-mutants`` (``tests/checks/listed_mutants.sh``) applies each mutant of the list
+below, one at a time, to a copy of the RTL under ``build/listed_mutants``, builds the bench with
+Verilator for each copy (two builds at a time) and runs every run of ``design.json`` in order
+until one fails. It fails when the unmutated copy fails a run, when a mutant passes every run,
+when a copy does not build, and when a substitution does not change exactly one line. A run that
+hangs is stopped after 120 s and counts as caught. ``make listed-mutants-selftest`` gives it a
+substitution that matches no line and a mutant that no output can show (the two terms of the
+``COPY_BUSY`` OR swapped), and passes only if the check fails on both. Both are part of
+``make ci`` and ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - ``plane_h2_plus``
+     - ``wrp_tile_sched``: quarter plane height ``+ 1`` instead of ``- 1``
+     - frame run, ``bottom`` case: a read of quarter-plane row 100, past the last
+   * - ``plane_w2_plus``
+     - ``wrp_tile_sched``: quarter plane width ``+ 1`` instead of ``- 1``
+     - frame run, ``bottom`` case: a read of columns past the quarter plane's last
+   * - ``plane_h1_plus``
+     - the same for the half plane's height
+     - frame run, ``gaze`` case: a read past the plane's last row
+   * - ``plane_w1_plus``
+     - the same for the half plane's width
+     - frame run, ``gaze`` case: a stream beat
+   * - ``plane_h0_plus``
+     - the same for the full plane's height
+     - frame run, ``gaze`` case: a read past the plane's last row
+   * - ``plane_w0_plus``
+     - the same for the full plane's width
+     - frame run, ``gaze`` case: a stream beat
+   * - ``copy_busy_and``
+     - ``wrp_config_sync``: ``COPY_BUSY`` the AND of the two levels
+     - ``commit_ahb`` run: a frame on the second commit, done 7.7 ns after the frame start,
+       with ``STATUS.PENDING`` still 1
+
+All seven were caught; the run took 3.1 minutes while the layout flow ran beside it, and the
+self-test failed on both bad inputs as it must (50 s). The ``copy_busy_and`` mutant was also
+caught in each of 30 further seeds (101 to 130) of the ``commit_ahb`` run, and with ``core_clk``
+at 0.8, 1.3 and 2.0 ns.
 
 Crossings at their bounds
 -------------------------
@@ -459,7 +544,16 @@ Known misses
   project's own Icarus run.
 * The scan chains are not exercised here.
 * ``STATUS.COPY_BUSY`` is checked at rest, and during a copy only in that it must read 1 at some
-  point of the copy of a dropped frame start.
+  point of the copy of a dropped frame start. The wait of a commit during a copy is tested
+  through the snapshot that the frame runs on, in the sweep of second commits, which steps the
+  commit by 0.5 ns at one phase relation of the clocks; the bit is not compared cycle by cycle.
+* The read check passes a burst that lies in one row of any plane of the frame's eye, so a read
+  past one plane's last row that fell inside another plane would pass. In every case the three
+  planes of each eye leave gaps of more than two rows between them, so reads of up to two rows
+  past a plane fail.
+* The ``bottom`` case reaches the last row of every plane and the last column of the quarter
+  plane on eye 0 alone. The last columns of the full and half planes are reached by the
+  ``gaze`` case, also on eye 0.
 * No run writes a ``TILES_X`` or ``TILES_Y`` outside 1 to 32, since the specification gives no
   outcome for such values. Logic that only such values reach, such as the carry into bit 5 of
   the scheduler's tile column, is not exercised.

@@ -24,6 +24,15 @@ and standard cells 22.79 mW on the reference workload (estimates on the macros' 
 views), stepper loop +98.4 ps of setup at SS. The target table below gives them all.
 `signoff/pending` holds nothing.
 
+Main after release 1.3 changes only the bench, the test cases, the project's checks and the
+documents; the RTL, the constraints and the flow are release 1.3's. A new case (`bottom`) and a
+new sweep in the `commit_ahb` run catch three one-line faults that had passed every run: the
+quarter plane's last row or last column taken one past the plane, and `COPY_BUSY` made the AND
+of the two handshake levels. `make listed-mutants` shows the bench catching these and four more
+(doc/verification.rst, Listed mutants). `signoff run --only lock,design,bench,coverage,mutants`
+on 2f9aba4 passed: bench 16 of 16 items, lines 100%, branches 98.7%, mutants 30 of 30 and 19 of
+20 (the known `walk_tx` survivor).
+
 Release 1.2.1 (ebd6f66) was release 1.2's layout with a metal-only ECO. Its scripts stay in the
 tree but out of the build and CI, and run at ebd6f66 (Release 1.2.1, below).
 
@@ -91,7 +100,8 @@ the 60 ps target. `make signoff` rebuilds every stage from a clean checkout, run
 ECO (`flow/tcl/eco.tcl`: the cells of every path under +10 ps move to their SLVT flavour, and
 cells with more than 60 ps (SLVT) or 100 ps (LVT) of setup slack one flavour slower; the
 flavours have the same size and pins, so nothing is routed again), then the four-state check, the targets
-check, the crossing bounds sweep and its self-test, the scan shift simulation and its self-test,
+check, the crossing bounds sweep and its self-test, the listed mutants and their self-test, the
+scan shift simulation and its self-test,
 the loop report, the layout pictures, the
 full `signoff run` on the ECO's database, the hand-off views with their read and its self-test,
 and the power split by unit.
@@ -345,7 +355,9 @@ and writes the test cases into `tests/cases`, and `make cases-check` fails if th
 cases differ from what the model writes now. The self-checking testbench (`tb/wrp_tb.sv`, top
 `wrp_tb`) runs through the sign-off: `make bench-signoff` builds it with Verilator and runs the
 twelve runs listed in design.json. A thirteenth, `reset_commit`, needs the crossing delay
-model and runs through `make crossing-bounds`. Each run compares every stream beat with the model's expected
+model and runs through `make crossing-bounds`. `make listed-mutants` applies seven own
+one-line mutants of the plane edge clamps and of `COPY_BUSY` and requires some run to fail on
+each (doc/verification.rst, Listed mutants). Each run compares every stream beat with the model's expected
 stream and checks the AXI, sideband, AHB and reset rules of the interface specification. The
 `workload` run also measures pixels per lane per cycle (at least 0.8). The same command runs
 coverage and mutants. The full `signoff run` repeats the bench on the synthesized and final
@@ -378,7 +390,7 @@ missing.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test command: `make -j 8 ci` without ORFS's stage reports (runs/ci_time.rst) |
-| `make ci` | model checks, case freshness, lint, four-state reset check and its failing self-test, the crossing bounds sweep and its failing self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check and its failing self-test, `signoff run --early` on the placed database |
+| `make ci` | model checks, case freshness, lint, four-state reset check and its failing self-test, the crossing bounds sweep and its failing self-test, the listed mutants and their failing self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and scan check and its failing self-test, `signoff run --early` on the placed database |
 | `make model` | the throughput estimate and the test cases |
 | `make synth floorplan place cts route final eco` | the flow stage by stage, each rerun when its inputs' content changes; `eco` is the timing ECO on the routed database (Vt swaps on setup paths and on late port registers' clock paths), the last stage of `make signoff` |
 | `make flow-heat` | cell density and estimated congestion of the south-west corner after global route |
@@ -389,4 +401,5 @@ missing.
 | `make loop-place`, `make loop-final` | the stepper loop's worst paths at the slow and fast corners |
 | `make crossing-bounds`, `make crossing-bounds-selftest` | the bench's `reset_commit` sweep with the crossings at their SDC bounds, and the same on release 1.2.1's module, which must fail |
 | `make stall-mutants`, `make stall-mutants-selftest` | the own mutants of the stream stall flag, each of which the bench must catch, and their failing self-test |
+| `make listed-mutants`, `make listed-mutants-selftest` | seven own one-line mutants of the plane edge clamps and of `COPY_BUSY`, each of which some run of the bench must catch, and their failing self-test |
 | `make signoff` | every stage to GDS, the timing ECO, the project's own checks, the full sign-off run, then the views |
