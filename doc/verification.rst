@@ -421,7 +421,11 @@ start, without which a commit in the cycle of the grant ends as it would after w
 ``bottom`` case and the sweep of second commits in the ``commit_ahb`` run are the tests that
 they lacked. A probe of the same clamp for the other planes and for the widths found a third
 fault that passed every run, the quarter plane's last column taken as ``W + 1``, since no case
-reached that column either; the ``bottom`` case now does.
+reached that column either; the ``bottom`` case now does. A probe of the commit's wait found two
+more that passed every run, ``COPY_BUSY`` taken as the synchronized ``copy_ack`` alone and a
+commit that never waits for ``COPY_BUSY``; the sweep of second commits catches both. The bench
+at b8dc671, before these tests, passes all five in every run, and it catches the four clamp
+mutants of the full and half planes in its ``gaze`` run.
 
 ``make listed-mutants`` (``tests/checks/listed_mutants.sh``) applies each mutant of the list
 below, one at a time, to a copy of the RTL under ``build/listed_mutants``, builds the bench with
@@ -461,8 +465,15 @@ substitution that matches no line and a mutant that no output can show (the two 
      - ``wrp_config_sync``: ``COPY_BUSY`` the AND of the two levels
      - ``commit_ahb`` run: a frame on the second commit, done 7.7 ns after the frame start,
        with ``STATUS.PENDING`` still 1
+   * - ``copy_busy_ack``
+     - ``wrp_config_sync``: ``COPY_BUSY`` the synchronized ``copy_ack`` alone
+     - ``commit_ahb`` run, as ``copy_busy_and``
+   * - ``commit_no_wait``
+     - ``wrp_ahb_slave``: a commit completes whatever ``COPY_BUSY`` reads
+     - ``commit_ahb`` run: a frame on the second commit, done 20.2 ns after the frame start,
+       with ``STATUS.PENDING`` still 1
 
-All seven were caught; the run took 3.1 minutes while the layout flow ran beside it, and the
+All nine were caught; the run took 4.9 minutes while the layout flow ran beside it, and the
 self-test failed on both bad inputs as it must (50 s). The ``copy_busy_and`` mutant was also
 caught in each of 30 further seeds (101 to 130) of the ``commit_ahb`` run, and with ``core_clk``
 at 0.8, 1.3 and 2.0 ns.
@@ -543,6 +554,12 @@ Known misses
   the gate-level runs of the sign-off command, and four-state behaviour after reset by the
   project's own Icarus run.
 * The scan chains are not exercised here.
+* ``COPY_BUSY`` taken as the synchronized ``copy_req`` alone passes every run. It ends the
+  busy time one ``hclk`` cycle early, in the cycle after ``copy_req`` is seen low, while
+  ``copy_ack`` is still high, so ``STATUS.COPY_BUSY`` reads 0 and a waiting commit completes
+  one cycle sooner. The core has then finished its copy, so the frame runs on the same
+  snapshot. The specification gives the order of the handshake but no cycle count for the end
+  of a copy, and ``copy_ack`` is not a port, so no run holds the block to that cycle.
 * ``STATUS.COPY_BUSY`` is checked at rest, and during a copy only in that it must read 1 at some
   point of the copy of a dropped frame start. The wait of a commit during a copy is tested
   through the snapshot that the frame runs on, in the sweep of second commits, which steps the

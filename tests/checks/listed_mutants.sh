@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Listed one-line mutants of the plane edge clamps and the commit's copy wait, each of which some
-# run of the bench must catch.
+# Listed one-line mutants of the plane edge clamps and of the commit's wait during a copy, each of
+# which some run of the bench must catch.
 # Usage: tests/checks/listed_mutants.sh [MUTATION_LIST] [BUILD_DIR]
 set -euo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
@@ -24,6 +24,8 @@ plane_w1_plus    wrp_tile_sched.v   s/plane_w1 = cfg_plane_w\[23:12\] - 12'd1;/p
 plane_h0_plus    wrp_tile_sched.v   s/plane_h0 = cfg_plane_h\[11:0\] - 12'd1;/plane_h0 = cfg_plane_h[11:0] + 12'd1;/
 plane_w0_plus    wrp_tile_sched.v   s/plane_w0 = cfg_plane_w\[11:0\] - 12'd1;/plane_w0 = cfg_plane_w[11:0] + 12'd1;/
 copy_busy_and    wrp_config_sync.v  s/assign copy_busy = copy_req_sync | copy_ack_reg;/assign copy_busy = copy_req_sync \& copy_ack_reg;/
+copy_busy_ack    wrp_config_sync.v  s/assign copy_busy = copy_req_sync | copy_ack_reg;/assign copy_busy = copy_ack_reg;/
+commit_no_wait   wrp_ahb_slave.v    s/wire commit = commit_write \& ~copy_busy \& ahb_hresetn;/wire commit = commit_write \& ahb_hresetn;/
 EOF
 }
 

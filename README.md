@@ -26,10 +26,13 @@ views), stepper loop +98.4 ps of setup at SS. The target table below gives them 
 
 Main after release 1.3 changes only the bench, the test cases, the project's checks and the
 documents; the RTL, the constraints and the flow are release 1.3's. A new case (`bottom`) and a
-new sweep in the `commit_ahb` run catch three one-line faults that had passed every run: the
-quarter plane's last row or last column taken one past the plane, and `COPY_BUSY` made the AND
-of the two handshake levels. `make listed-mutants` shows the bench catching these and four more
-(doc/verification.rst, Listed mutants). `signoff run --only lock,design,bench,coverage,mutants`
+new sweep in the `commit_ahb` run catch five one-line faults that had passed every run: the
+quarter plane's last row or last column taken one past the plane, and three that let a commit
+replace the snapshot that a copy is taking (`COPY_BUSY` made the AND of the two handshake
+levels or `copy_ack` alone, and a commit that ignores `COPY_BUSY`). `make listed-mutants`
+shows the bench catching these five and four more (doc/verification.rst, Listed mutants). One
+probed fault still passes every run: `COPY_BUSY` as `copy_req` alone, which ends the wait one
+`hclk` cycle early with no other effect (doc/verification.rst, Known misses). `signoff run --only lock,design,bench,coverage,mutants`
 on 2f9aba4 passed: bench 16 of 16 items, lines 100%, branches 98.7%, mutants 30 of 30 and 19 of
 20 (the known `walk_tx` survivor).
 
@@ -355,8 +358,8 @@ and writes the test cases into `tests/cases`, and `make cases-check` fails if th
 cases differ from what the model writes now. The self-checking testbench (`tb/wrp_tb.sv`, top
 `wrp_tb`) runs through the sign-off: `make bench-signoff` builds it with Verilator and runs the
 twelve runs listed in design.json. A thirteenth, `reset_commit`, needs the crossing delay
-model and runs through `make crossing-bounds`. `make listed-mutants` applies seven own
-one-line mutants of the plane edge clamps and of `COPY_BUSY` and requires some run to fail on
+model and runs through `make crossing-bounds`. `make listed-mutants` applies nine own
+one-line mutants of the plane edge clamps and of a commit's wait during a copy, and requires some run to fail on
 each (doc/verification.rst, Listed mutants). Each run compares every stream beat with the model's expected
 stream and checks the AXI, sideband, AHB and reset rules of the interface specification. The
 `workload` run also measures pixels per lane per cycle (at least 0.8). The same command runs
@@ -401,5 +404,5 @@ missing.
 | `make loop-place`, `make loop-final` | the stepper loop's worst paths at the slow and fast corners |
 | `make crossing-bounds`, `make crossing-bounds-selftest` | the bench's `reset_commit` sweep with the crossings at their SDC bounds, and the same on release 1.2.1's module, which must fail |
 | `make stall-mutants`, `make stall-mutants-selftest` | the own mutants of the stream stall flag, each of which the bench must catch, and their failing self-test |
-| `make listed-mutants`, `make listed-mutants-selftest` | seven own one-line mutants of the plane edge clamps and of `COPY_BUSY`, each of which some run of the bench must catch, and their failing self-test |
+| `make listed-mutants`, `make listed-mutants-selftest` | nine own one-line mutants of the plane edge clamps and of a commit's wait during a copy, each of which some run of the bench must catch, and their failing self-test |
 | `make signoff` | every stage to GDS, the timing ECO, the project's own checks, the full sign-off run, then the views |
