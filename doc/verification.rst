@@ -4,7 +4,7 @@ Passionflower-WRP verification
 The top-level testbench checks ``wrp`` at its ports against the specification and the
 interface specification. It was written from those two documents and the port list, without the
 RTL, by someone other than the RTL's authors. The ``bottom`` case and the sweep of second
-commits in the ``commit_ahb`` run were added later, with the RTL at hand, for the listed mutants
+commits in the ``commit_ahb`` run were written with the RTL at hand, to catch the listed mutants
 below; their expected outcomes follow the specification. The expected pixels come from the reference model,
 which writes each test case into ``tests/cases``. The bench is ``tb/wrp_tb.sv`` (top module
 ``wrp_tb``), and Verilator builds it with ``--binary --timing`` together with the RTL and the macro
@@ -344,8 +344,8 @@ no extra cycle at any row start.
 
 The runs also pass with ``core_clk`` at 0.8, 1.3 and 2.0 ns. They pass as well when built with
 ``--x-initial unique`` and started from three random initial states. Every randomized run passes
-with 30 further seeds. The two runs that the listed mutants changed, the ``gaze`` and ``bottom``
-frame run and the ``commit_ahb`` run, were made again in their present form at those three
+with 30 further seeds. The two runs that hold the ``bottom`` case and the sweep of second
+commits, the ``gaze`` frame run and the ``commit_ahb`` run, were made again in their present form at those three
 periods, from three random initial states (``+verilator+rand+reset+2`` with
 ``+verilator+seed+1`` to ``3``) and with seeds 101 to 130, and pass every time. In each of those
 30 seeds 21 of the 40 second commits were taken by their frame. In the dropped frame starts of the ``commit_core`` run, the second frame
@@ -413,19 +413,13 @@ of ``make ci``, since each mutant needs its own bench build.
 Listed mutants
 --------------
 
-Two one-line faults passed every run of the bench: the quarter plane's last row taken as
-``H + 1`` instead of ``H - 1`` in the scheduler's box clamp, and ``COPY_BUSY`` made the AND
-instead of the OR of the synchronized ``copy_req`` and ``copy_ack``. No case had a quarter-plane
-box that reached the plane's last row, and no commit sweep had a commit pending at the frame
-start, without which a commit in the cycle of the grant ends as it would after waiting. The
-``bottom`` case and the sweep of second commits in the ``commit_ahb`` run are the tests that
-they lacked. A probe of the same clamp for the other planes and for the widths found a third
-fault that passed every run, the quarter plane's last column taken as ``W + 1``, since no case
-reached that column either; the ``bottom`` case now does. A probe of the commit's wait found two
-more that passed every run, ``COPY_BUSY`` taken as the synchronized ``copy_ack`` alone and a
-commit that never waits for ``COPY_BUSY``; the sweep of second commits catches both. The bench
-at b8dc671, before these tests, passes all five in every run, and it catches the four clamp
-mutants of the full and half planes in its ``gaze`` run.
+The sign-off command draws its mutants at random over the whole RTL, so it may never place one
+in the plane clamps of the scheduler's box or in the wait of a commit during a copy. The
+quarter-plane clamps show only in the ``bottom`` case, the one case with quarter-plane boxes at
+the plane's last row and column; the full and half plane clamps show in the ``gaze`` case. The
+three mutants of the commit's wait show only in the sweep of second commits: with no commit
+pending at the frame start, a commit that completes in the cycle of the grant ends as it would
+after waiting, since the grant then says that nothing is to be copied.
 
 ``make listed-mutants`` (``tests/checks/listed_mutants.sh``) applies each mutant of the list
 below, one at a time, to a copy of the RTL under ``build/listed_mutants``, builds the bench with

@@ -25,13 +25,12 @@ views), stepper loop +98.4 ps of setup at SS. The target table below gives them 
 `signoff/pending` holds nothing.
 
 Main after release 1.3 changes only the bench, the test cases, the project's checks and the
-documents; the RTL, the constraints and the flow are release 1.3's. A new case (`bottom`) and a
-new sweep in the `commit_ahb` run catch five one-line faults that had passed every run: the
-quarter plane's last row or last column taken one past the plane, and three that let a commit
-replace the snapshot that a copy is taking (`COPY_BUSY` made the AND of the two handshake
-levels or `copy_ack` alone, and a commit that ignores `COPY_BUSY`). `make listed-mutants`
-shows the bench catching these five and four more (doc/verification.rst, Listed mutants). One
-probed fault still passes every run: `COPY_BUSY` as `copy_req` alone, which ends the wait one
+documents; the RTL, the constraints and the flow are release 1.3's. A case (`bottom`) reaches
+the last row of every plane and the last column of the quarter plane, and a sweep in the
+`commit_ahb` run races a commit against the copy of a pending one. `make listed-mutants`
+applies nine one-line mutants of the plane clamps and of a commit's wait during a copy, and the
+bench catches all nine; five of them only these two tests catch (doc/verification.rst, Listed
+mutants). `COPY_BUSY` taken as `copy_req` alone still passes every run: it ends the wait one
 `hclk` cycle early with no other effect (doc/verification.rst, Known misses). `signoff run --only lock,design,bench,coverage,mutants`
 on 2f9aba4 passed: bench 16 of 16 items, lines 100%, branches 98.7%, mutants 30 of 30 and 19 of
 20 (the known `walk_tx` survivor).
