@@ -209,6 +209,16 @@ ideal clocks). Hold is the fast-corner figure where one was taken.
      - passes
      - 10,546 (signoff)
      - :doc:`ninth_pass`
+   * - tenth full pass: main after release 1.3 (bench, cases and checks only), the same layout
+     - 12010be (make signoff, empty build folder)
+     - GDS; ECO; signoff run: SIGNOFF PASS, 29 passed (not a release run)
+     - +15.6 (signoff, SS, func)
+     - 0
+     - +10.9 (signoff, FF)
+     - 0 after extra iterations; 0 detailed-route markers after seven passes
+     - passes
+     - 10,546 (signoff)
+     - :doc:`tenth_pass`
 
 Four records cover work on a signed database that ran no stage of the flow:
 :doc:`timing_models` (the late and early Liberty models of release 1.0.1),

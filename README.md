@@ -31,9 +31,11 @@ the last row of every plane and the last column of the quarter plane, and a swee
 applies nine one-line mutants of the plane clamps and of a commit's wait during a copy, and the
 bench catches all nine; five of them only these two tests catch (doc/verification.rst, Listed
 mutants). `COPY_BUSY` taken as `copy_req` alone still passes every run: it ends the wait one
-`hclk` cycle early with no other effect (doc/verification.rst, Known misses). `signoff run --only lock,design,bench,coverage,mutants`
-on 2f9aba4 passed: bench 16 of 16 items, lines 100%, branches 98.7%, mutants 30 of 30 and 19 of
-20 (the known `walk_tx` survivor).
+`hclk` cycle early with no other effect (doc/verification.rst, Known misses). `make signoff`
+on 12010be, from an empty build folder, read SIGNOFF PASS (29 passed, not a release run) with
+release 1.3's figures and layout, `make listed-mutants` 9 of 9 caught, bench 16 of 16 items,
+lines 100%, branches 98.7%, mutants 30 of 30 and 19 of 20 (the known `walk_tx` survivor)
+(runs/tenth_pass.rst).
 
 Release 1.2.1 (ebd6f66) was release 1.2's layout with a metal-only ECO. Its scripts stay in the
 tree but out of the build and CI, and run at ebd6f66 (Release 1.2.1, below).
